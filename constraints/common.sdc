@@ -20,8 +20,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # ELECTRICAL
 # Every input, clocks included, is driven by an sg13g2_buf_2; every output loads 20 fF.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The session that writes the timing models for integration sets dfs_model_view and leaves
+# the clock ports undriven, since a model counts their driver into every clock arc.
+if {[info exists ::dfs_model_view] && $::dfs_model_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
+# Clock paths: 0.2 ns at most at every corner. At the slow corner this keeps the clock pins
+# near the 150 ps that sign-off allows at the typical corner.
+set_max_transition 0.2 -clock_path [all_clocks]
 
 # DERATES
 # 5% on-chip variation, early and late, on cells and on nets.

@@ -16,6 +16,13 @@ Make target               Script                           Database
 ``flow-place``            ``global_place.tcl``             ``5_gplace.odb``
 ``flow-stitch``           ``scan_stitch.tcl``              ``6_stitch.odb``
 ``flow-detail``           ``detail_place.tcl``             ``7_placed.odb``
+``flow-cts``              ``clock_tree.tcl``               ``8_cts.odb``
+``flow-groute``           ``global_route.tcl``             ``9_groute.odb``
+``flow-route``            ``detail_route.tcl``             ``10_route.odb``
+``flow-eco``              ``eco.tcl``                      ``11_eco.odb``
+``flow-final``            ``finish.tcl``                   ``final.odb``, ``final.v``
+``flow-gds``              ``stream.tcl``                   ``final.gds``
+``flow-report``           ``report.tcl``                   SPEF, reports
 ``flow-check``            ``check.tcl`` in each mode       reports only
 ``flow-fpcheck``          ``check_floorplan.tcl``          reports only
 ========================= ================================ ==========================
@@ -46,6 +53,33 @@ Stages
 * Detailed placement buffers the ports, repairs slew, capacitance, fanout and
   setup on placement parasitics with ideal clocks, and writes the placement
   timing report.
+* The clock tree stage first moves the reset synchronizers that ``rst_n``
+  feeds beside its pin (see Known weaknesses), then builds both trees with
+  leaves of at most 8 sinks. The root buffer of each tree is moved beside its
+  clock pin and the long net it then drives is buffered again, so that the
+  port's driver sees a short wire. Clock nets over the fanout limit or with slow
+  leaves are split by position. Each macro gets its own clock net, driven by a
+  buffer beside its pins and tapped on the tree where it lands 0.5 to 0.8 ns
+  ahead of the mean register arrival at the slow corner. Nets above the leaves
+  get a rule of double width and spacing. The constraints are then read again
+  with ``clock_tree_built`` set, and slew, setup and hold are repaired at both
+  corners.
+* Global route uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and
+  0.15 above, repairs antennas with diodes, and repairs timing on global-route
+  parasitics only where it is short of its margin.
+* Detailed routing is followed by up to three rounds of antenna repair.
+* The ECO stage extracts the routed wires with the kit's rules and cut
+  resistances, repairs slew, capacitance, setup and hold with margins that
+  cover the sign-off slow corner's extra RC, legalizes only the new and resized
+  cells, and reroutes the nets whose pins changed. The placement repairs work
+  on estimated wires, and a few drive-1 buffers on long nets only show once the
+  wires are extracted.
+* The finish stage adds fill cells (no decap cells, which break M1.b), renames
+  any cell that shares its name with a net, and writes the database and the
+  netlist. ``stream.tcl`` writes the GDS with KLayout from the kit's layouts.
+  ``report.tcl`` extracts parasitics as the ECO stage does, writes
+  ``final_slow.spef`` and ``final_fast.spef`` and the summary of
+  timing, clock arrival, macro clock lead, area and utilization.
 
 Checks
 ------

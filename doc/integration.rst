@@ -47,6 +47,89 @@ from their own ports, with ``scan_en`` and ``test_mode`` high.
 Hand-off views
 --------------
 
-The hand-off is the GDS, an LEF abstract of the L, Liberty timing models at the
-slow and fast corners, the netlist, the SPEF and the SDC of each mode. None of
-them has been built yet, since the block is placed but not routed.
+The views are built from the final database by ``make handoff``, once
+``make flow-layout`` has run, and are written to ``build/handoff``. They are not
+committed.
+
+========================= ================================ =========================================
+File                      View                             Made by
+========================= ================================ =========================================
+``dfs_detector.gds``      layout, cells and SRAMs merged   copy of the stream stage's GDS
+``dfs_detector.lef``      abstract of the L                write_abstract_lef, obstructions cut to
+                                                           the L, read back against the netlist
+``dfs_detector_slow.lib`` timing model, 1.08 V, 125 C      write_timing_model, slow corner alone
+``dfs_detector_fast.lib`` timing model, 1.32 V, -40 C      write_timing_model, fast corner alone
+``dfs_detector.v``        netlist without fill cells       copy of the finish stage's netlist
+``dfs_detector.spef``     parasitics, nominal RC           copy of the final report's extraction
+``dfs_detector.sdc``      constraints of mode func         write_sdc in the slow corner's session
+========================= ================================ =========================================
+
+Abstract
+~~~~~~~~
+
+SIZE is the die's bounding box, 3081.6 x 1958.04 um. The L is drawn on the
+OVERLAP layer as two rectangles, the full-width south part up to y = 1016.82 um
+and the west part above it up to x = 1575.84 um, so the notch is free. Metal1 to
+TopMetal2 are obstructed over the whole L, and nothing lies in the notch. A router
+that reads only the abstract therefore keeps off the block on every layer, and
+routing over it on TopMetal1 or TopMetal2 has to be checked against the GDS.
+VDD and VSS are pins on TopMetal2, five shapes each, at the taps listed under
+Pins.
+
+write_abstract_lef gives only the bounding box, with every occupied layer
+obstructed over all of it. It also counts the obstructions that OpenROAD puts on
+every layer in the notch of a polygon die, so the masterslice layers appear too.
+The hand-off script keeps the routing layers, cuts their obstructions to the L
+and adds the OVERLAP rectangles. The result is read back in a fresh OpenROAD
+session and compared with the netlist's ports and the floorplan's L.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that holds only its own corner's
+Liberty, for the standard cells and the SRAMs, since with both corners loaded
+the fast model takes the slow clock arrivals. The constraints are those of mode
+func as the flow reads them, with clocks propagated. The models assume the
+following.
+
+* ``test_mode``, ``scan_en`` and ``mbist_en`` are held low, so there are no
+  shift, capture or BIST arcs.
+* The clock arcs count from the clock ports and include the block's own tree.
+  Each clock port also has min and max clock-tree-path arcs, which give its
+  insertion delay.
+* The SDC drives every input with an sg13g2_buf_2, clock ports included, and
+  write_timing_model keeps that driver in every clock arc. Against an ideal
+  driver, clock-to-output and hold values are larger, and setup values smaller,
+  by 0.31 ns at slow and 0.12 ns at fast on ``clk`` and by 0.40 ns and 0.14 ns
+  on ``adc_clk``. A chip that drives the clocks from its own tree should take
+  this off, or it reads setup into the block and hold on the block's outputs as
+  better than they are.
+* write_timing_model sets the port delays, the loads and the 5% derates of the
+  SDC aside while it builds the arcs, and a model written without the derates
+  came out the same. The chip applies its own derates and loads. Output arcs are
+  tables over the load.
+* The Liberty area (3.90 mm2) is not that of the L (4.62 mm2). The outline is
+  taken from the abstract.
+
+Parasitics
+~~~~~~~~~~
+
+One nominal set is handed off, the one that the final report extracts with the
+platform's OpenRCX rules, and both models are timed with it. The kit's OpenRCX
+rules hold a single nominal model, so extract_parasitics gives no corner sets.
+Sign-off extracts its own corner parasitics, and its slacks can differ from
+those of the models on paths that are mostly wire.
+
+Constraints
+~~~~~~~~~~~
+
+``dfs_detector.sdc`` is mode func as the flow reads it for the timing models,
+written back by OpenSTA with every name resolved and with no procedures. Read
+back on the final database, it gives the flow's worst slacks. It
+holds the clocks, their uncertainty, the case analysis, the drivers and loads,
+the derates, the port budgets and the crossing exceptions. The port budgets
+count from a register clock pin near the mean clock arrival (``-reference_pin``),
+and the exceptions name pins inside the block, so the file applies to the
+block's netlist with its SPEF, for instance in flat chip timing. With the
+Liberty models, its clocks and port budgets say what the block was closed to.
+The shift and BIST modes are not handed off, since no model covers them.

@@ -93,6 +93,23 @@ clock_tree_synthesis -root_buf $::CTS_ROOT_BUF -buf_list $::CTS_BUF_LIST \
     -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# ROOTS AT THE PINS
+# The tree builder puts each root buffer at the centre of its sinks, so the port's driver took
+# 600 um of wire and gave 0.3 to 0.4 ns of slew at the root. The buffers on each clock port's
+# net move beside the pin, and the long nets that they now drive are buffered again.
+foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
+    set bt [$block findBTerm $port]
+    set pbox [$bt getBBox]
+    foreach it [[$bt getNet] getITerms] {
+        if {![$it isInputSignal]} continue
+        set inst [$it getInst]
+        $inst setLocation [expr {([$pbox xMin] + [$pbox xMax]) / 2}] [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+        puts "root [$inst getName] moved beside $port"
+    }
+}
+detailed_placement
+repair_clock_nets
+
 # SPLITS
 # Loads of a clock net split by position into groups, each under one more buffer at its
 # centre; the groups follow the longer side of the loads' box.
@@ -156,11 +173,25 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
 }
 
 # SLOW LEAVES
-# Sign-off holds the clock pins to 150 ps of slew at the typical corner. A leaf whose sinks
-# lie far apart is split in two; the estimate at the slow corner reads about 1.5 times the
-# extracted slew.
+# Sign-off holds the clock pins to 150 ps of slew at the typical corner, and the constraints
+# to 0.2 ns at every corner. The tree builder can leave a leaf buffer a few hundred microns
+# from its sinks where a macro stands at their centre. A slow leaf first has its buffer moved
+# to the centre of its sinks; a leaf still slow after that is split in two.
+proc sink_centre {net} {
+    set sx 0
+    set sy 0
+    set n 0
+    foreach it [$net getITerms] {
+        if {![$it isInputSignal]} continue
+        lassign [$it getAvgXY] ok x y
+        incr sx $x
+        incr sy $y
+        incr n
+    }
+    return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
 estimate_parasitics -placement
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_cmd max
     set slow {}
     foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
@@ -174,13 +205,20 @@ for {set round 1} {$round <= 2} {incr round} {
                 set slew [get_property [sta_pin [$it getInst] [[$it getMTerm] getName]] slew_max]
                 set worst [expr {max($worst, $slew)}]
             }
-            if {$leaf && $worst > $::CTS_SINK_SLEW} { lappend slow $net $worst }
+            if {$leaf && $worst > $::CTS_SINK_SLEW} { lappend slow $net $driver $worst }
         }
     }
-    foreach {net worst} $slow {
-        puts [format "round %d: %s at %.3f ns split in two" $round [$net getName] $worst]
-        split_loads $net 2
+    foreach {net driver worst} $slow {
+        set inst [$driver getInst]
+        if {$round == 1 && [[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} {
+            puts [format "round %d: %s at %.3f ns, its buffer moved to its sinks" $round [$net getName] $worst]
+            $inst setLocation {*}[sink_centre $net]
+        } else {
+            puts [format "round %d: %s at %.3f ns split in two" $round [$net getName] $worst]
+            split_loads $net 2
+        }
     }
+    detailed_placement
     estimate_parasitics -placement
 }
 

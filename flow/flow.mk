@@ -23,7 +23,7 @@ FLOW_RTL_FILES  = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 
 .PHONY: flow flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-stitch flow-detail \
         flow-check flow-fpcheck flow-fpcheck-bad flow-clean \
-        flow-cts flow-groute flow-route flow-final flow-gds flow-report flow-layout
+        flow-cts flow-groute flow-route flow-extract flow-eco flow-final flow-gds flow-report flow-layout
 
 flow: flow-check flow-fpcheck
 
@@ -73,8 +73,14 @@ flow-groute: flow-cts
 	$(call flow_stage,global_route,global_route.tcl,8_cts.odb,9_groute.odb,$(FLOW_SDC))
 flow-route: flow-groute
 	$(call flow_stage,detail_route,detail_route.tcl,9_groute.odb,10_route.odb)
-flow-final: flow-route
-	$(call flow_stage,finish,finish.tcl,10_route.odb,final.odb)
+flow-extract: flow-route
+	@$(FLOW_RUN) extract $(FLOW_STAMPS)/extract.stamp $(FLOW_BUILD)/10_route_fast.spef \
+	  -- $(FLOW_ROOT)/flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/10_route.odb \
+	  -- env DFS_EXTRACT_DB=10_route.odb DFS_EXTRACT_PREFIX=10_route $(FLOW_OR) $(FLOW_ROOT)/flow/extract.tcl
+flow-eco: flow-extract
+	$(call flow_stage,eco,eco.tcl,10_route.odb,11_eco.odb,$(FLOW_SDC) $(FLOW_BUILD)/10_route_slow.spef $(FLOW_BUILD)/10_route_fast.spef)
+flow-final: flow-eco
+	$(call flow_stage,finish,finish.tcl,11_eco.odb,final.odb)
 flow-gds: flow-final
 	$(call flow_stage,stream,stream.tcl,final.def,final.gds)
 flow-report: flow-gds
@@ -110,3 +116,61 @@ flow-fpcheck-bad: flow-detail
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# HAND-OFF
+# Views for chip integration, from the final database of FLOW_BUILD (make flow-layout first).
+# Each timing view is written in a session of its own, with only its corner loaded.
+FLOW_HANDOFF    ?= $(FLOW_BUILD)/../handoff
+override FLOW_HANDOFF := $(abspath $(FLOW_HANDOFF))
+FLOW_HANDOFF_OR := $(FLOW_ENV) FLOW_HANDOFF=$(FLOW_HANDOFF) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
+FLOW_HANDOFF_IN := $(FLOW_ROOT)/flow/handoff.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb
+FLOW_HANDOFF_COPIES := $(addprefix $(FLOW_HANDOFF)/dfs_detector,.gds .v _slow.spef _fast.spef)
+FLOW_HANDOFF_VIEWS  := $(FLOW_HANDOFF_COPIES) $(addprefix $(FLOW_HANDOFF)/dfs_detector,.lef _slow.lib _fast.lib .sdc)
+
+.PHONY: handoff handoff-copy handoff-lef handoff-slow handoff-fast handoff-lef-bad
+
+handoff: handoff-copy handoff-lef handoff-slow handoff-fast
+	@ls -l $(FLOW_HANDOFF_VIEWS)
+
+handoff-copy: $(FLOW_HANDOFF_COPIES)
+$(FLOW_HANDOFF)/dfs_detector.gds: $(FLOW_BUILD)/final.gds
+$(FLOW_HANDOFF)/dfs_detector.v: $(FLOW_BUILD)/final.v
+$(FLOW_HANDOFF)/dfs_detector_slow.spef: $(FLOW_BUILD)/final_slow.spef
+$(FLOW_HANDOFF)/dfs_detector_fast.spef: $(FLOW_BUILD)/final_fast.spef
+$(FLOW_HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract is read back against the hand-off netlist and the floorplan's L.
+handoff-lef: $(FLOW_HANDOFF)/dfs_detector.v
+	@$(FLOW_RUN) handoff_abstract $(FLOW_STAMPS)/handoff_abstract.stamp $(FLOW_HANDOFF)/dfs_detector.lef \
+	  -- $(FLOW_HANDOFF_IN) \
+	  -- env DFS_HANDOFF_VIEW=abstract $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/flow/handoff.tcl
+	@$(FLOW_RUN) check_abstract $(FLOW_STAMPS)/check_abstract.stamp $(FLOW_BUILD)/reports/check_abstract.txt \
+	  -- $(FLOW_ROOT)/scripts/flow/check_abstract.tcl $(FLOW_COMMON) $(FLOW_HANDOFF)/dfs_detector.lef \
+	     $(FLOW_HANDOFF)/dfs_detector.v \
+	  -- $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/scripts/flow/check_abstract.tcl
+	@cat $(FLOW_BUILD)/reports/check_abstract.txt
+
+# The slow session also writes the SDC.
+handoff-slow handoff-fast: handoff-%:
+	@$(FLOW_RUN) handoff_$* $(FLOW_STAMPS)/handoff_$*.stamp $(FLOW_HANDOFF)/dfs_detector_$*.lib \
+	  -- $(FLOW_HANDOFF_IN) $(FLOW_BUILD)/final_$*.spef $(FLOW_SDC) \
+	  -- env DFS_HANDOFF_VIEW=$* $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/flow/handoff.tcl
+
+# Passes only if check_abstract fails on the tool's own abstract (bounding box, no OVERLAP)
+# and on the hand-off abstract without its VDD pin.
+handoff-lef-bad: handoff-lef
+	@mkdir -p $(FLOW_BUILD)/handoff_bad
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(FLOW_HANDOFF)/dfs_detector.lef > $(FLOW_BUILD)/handoff_bad/no_vdd.lef
+	@for lef in $(FLOW_BUILD)/handoff_abstract_raw.lef $(FLOW_BUILD)/handoff_bad/no_vdd.lef; do \
+	  name=$(FLOW_BUILD)/handoff_bad/$$(basename $$lef .lef); \
+	  echo "== bad case $$(basename $$lef)"; \
+	  if env ABSTRACT_LEF=$$lef ABSTRACT_REPORT=$$name.txt \
+	       $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/scripts/flow/check_abstract.tcl > $$name.log 2>&1; then \
+	    echo "   NOT caught: check_abstract passed"; exit 1; \
+	  else \
+	    grep -E '^MISS' $$name.log | sed 's/^/   /'; \
+	    echo "   caught (check_abstract exited non-zero)"; \
+	  fi; \
+	done

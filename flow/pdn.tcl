@@ -28,7 +28,7 @@ set e(VDD) [expr {$RO + $RW + $RS + $hw}]
 set outer [expr {$e(VDD) + $hw}]           ;# outer edge of the ring, from the core edge
 set SW  [dfs_um $::PDN_STRAP_W]
 set TW  [dfs_um $::PDN_TAP_W]
-set gap [dfs_um 3.0]                        ;# clearance kept from any other same-layer shape
+set gap [dfs_um $::PDN_CLEARANCE]
 if {$outer + $gap > min([dict get $g mx], [dict get $g my])} { dfs_fail "ring ($outer) does not fit in the core margin" }
 
 # Where a strap may run: not across a face of the notch's ring, not beside another strap or

@@ -18,12 +18,15 @@ proc read_text {name} {
 }
 
 # PARASITICS
-# Extracted from the routed wires with the platform's rules, one set for both corners.
-extract_parasitics -ext_model_file $::RCX_RULES
-set spef [dfs_file final.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Extracted as at sign-off: the kit's rules and cut resistances, capacitance scaled to each
+# corner.
+foreach {layer ohms} $::ECO_CUT_OHMS { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+foreach {corner scale} [list slow $::ECO_CAP_SLOW fast $::ECO_CAP_FAST] {
+    extract_parasitics -ext_model_file $::ECO_RCX_RULES
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef [dfs_file final_$corner.spef]
+    read_spef -corner $corner [dfs_file final_$corner.spef]
+}
 
 # AREA
 set cells 0
@@ -98,7 +101,7 @@ foreach stage {clock_tree global_route detail_route finish stream} {
 # SUMMARY
 set gds [dfs_file $::F_GDS]
 set lines {}
-lappend lines "dfs_detector routed layout, mode func, extracted parasitics (one set for both corners)"
+lappend lines "dfs_detector routed layout, mode func, parasitics extracted and scaled to each corner"
 lappend lines ""
 lappend lines [dfs_slack_table]
 lappend lines "worst endpoints:"

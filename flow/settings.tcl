@@ -73,8 +73,11 @@ dfs_setting GRT_ADJUST 0.3
 # POWER GRID (UM)
 set ::SUPPLY_LAYERS {Metal5 TopMetal1 TopMetal2}
 dfs_setting PDN_RING_W      10.0    ;# ring on TopMetal2 (horizontal edges) and TopMetal1 (vertical)
-dfs_setting PDN_RING_SPACE  3.0
-dfs_setting PDN_RING_OFFSET 4.0     ;# core edge to inner ring
+# TopMetal lines wider than 5 um need 5 um to a neighbour over a parallel run of 50 um
+# (the kit's recommended rule TM2.bR), so the ring halves and every strap keep that apart.
+dfs_setting PDN_RING_SPACE  5.0
+dfs_setting PDN_RING_OFFSET 2.0     ;# core edge to inner ring
+dfs_setting PDN_CLEARANCE   5.5     ;# any TopMetal shape to its neighbour
 dfs_setting PDN_STRAP_W     3.0     ;# regular straps, TopMetal1 (north) and TopMetal2 (east)
 dfs_setting PDN_PITCH       80.0    ;# VDD to VDD, far from the inner corner
 dfs_setting PDN_PITCH_DENSE 40.0    ;# near the inner corner of the L
@@ -139,7 +142,7 @@ set ::RESET_SYNC_RE {reset\.stage_q}  ;# u_core_reset.stage_q, u_fifo.u_wr_reset
 set ::MACRO_CLOCK_PINS {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set ::MACRO_CLOCK_BUF  sg13g2_buf_8
 set ::MACRO_FEED_BUF   sg13g2_buf_16
-dfs_setting CTS_SINK_SLEW 0.2          ;# ns, estimated at slow, on a leaf before it is split
+dfs_setting CTS_SINK_SLEW 0.15         ;# ns, estimated at slow, on a leaf before it is moved or split
 dfs_setting CTS_MACRO_LEAD     0.65    ;# ns, aim
 dfs_setting CTS_MACRO_LEAD_MIN 0.5     ;# ns, accepted range
 dfs_setting CTS_MACRO_LEAD_MAX 0.8
@@ -167,6 +170,18 @@ set ::ANTENNA_DIODE sg13g2_antennanp
 dfs_setting GRT_ANTENNA_ITERATIONS 5
 dfs_setting GRT_ANTENNA_MARGIN     30    ;# percent below the LEF ratio
 
+# ECO ON THE ROUTED DATABASE
+# Extraction as at sign-off: the kit's rules and cut resistances (ohms a cut), capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one.
+dfs_setting ECO_RCX_RULES [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+set ::ECO_CUT_OHMS {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::ECO_CAP_SLOW 1.12
+set ::ECO_CAP_FAST 0.88
+dfs_setting ECO_SETUP_MARGIN 0.05   ;# ns
+dfs_setting ECO_HOLD_MARGIN  0.05   ;# ns
+dfs_setting ECO_SLEW_MARGIN  10     ;# percent
+dfs_setting ECO_CAP_MARGIN   10     ;# percent
+
 # DETAILED ROUTE, FILL AND STREAM
 dfs_setting DRT_END_ITERATION 64
 dfs_setting DRT_ANTENNA_ROUNDS 3        ;# antenna repair and reroute after detailed routing, at most
@@ -191,6 +206,7 @@ set ::F_PLACED    7_placed.odb
 set ::F_CTS       8_cts.odb
 set ::F_GROUTE    9_groute.odb
 set ::F_ROUTE     10_route.odb
+set ::F_ECO       11_eco.odb
 set ::F_FINAL     final.odb
 set ::F_FINAL_V   final.v
 set ::F_GDS       final.gds

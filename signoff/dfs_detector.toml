@@ -36,8 +36,8 @@ reason = "FIFO write pointer, Gray coded, four stages so that the read-side flus
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.rd_gray_q"]
-reason = "FIFO read pointer, Gray coded"
+from = ["u_fifo.rd_gray_q", "u_fifo.rd_bin_q[3]"]
+reason = "FIFO read pointer, Gray coded; its top bit equals the binary count's, and synthesis keeps that register"
 
 [[crossing]]
 scheme = "qualified"
@@ -56,12 +56,6 @@ scheme = "reset"
 from = ["rst_n", "adc_rst_n"]
 modes = ["func", "mbist"]
 reason = "outside reset pins, each released by a reset_sync on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "adc_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the resets are driven by the tester in shift"
 
 [[crossing]]
 scheme = "static"
