@@ -51,18 +51,19 @@ The views are built from the final database by ``make handoff``, once
 ``make flow-layout`` has run, and are written to ``build/handoff``. They are not
 committed.
 
-========================= ================================ =========================================
-File                      View                             Made by
-========================= ================================ =========================================
-``dfs_detector.gds``      layout, cells and SRAMs merged   copy of the stream stage's GDS
-``dfs_detector.lef``      abstract of the L                write_abstract_lef, obstructions cut to
-                                                           the L, read back against the netlist
-``dfs_detector_slow.lib`` timing model, 1.08 V, 125 C      write_timing_model, slow corner alone
-``dfs_detector_fast.lib`` timing model, 1.32 V, -40 C      write_timing_model, fast corner alone
-``dfs_detector.v``        netlist without fill cells       copy of the finish stage's netlist
-``dfs_detector.spef``     parasitics, nominal RC           copy of the final report's extraction
-``dfs_detector.sdc``      constraints of mode func         write_sdc in the slow corner's session
-========================= ================================ =========================================
+=========================== ================================ =========================================
+File                        View                             Made by
+=========================== ================================ =========================================
+``dfs_detector.gds``        layout, cells and SRAMs merged   copy of the stream stage's GDS
+``dfs_detector.lef``        abstract of the L                write_abstract_lef, obstructions cut to
+                                                             the L, read back against the netlist
+``dfs_detector_slow.lib``   timing model, 1.08 V, 125 C      write_timing_model, slow corner alone
+``dfs_detector_fast.lib``   timing model, 1.32 V, -40 C      write_timing_model, fast corner alone
+``dfs_detector.v``          netlist without fill cells       copy of the finish stage's netlist
+``dfs_detector_slow.spef``  parasitics, maximum RC           copy of the final report's extraction
+``dfs_detector_fast.spef``  parasitics, minimum RC           copy of the final report's extraction
+``dfs_detector.sdc``        constraints of mode func         write_sdc in the slow corner's session
+=========================== ================================ =========================================
 
 Abstract
 ~~~~~~~~
@@ -97,13 +98,13 @@ following.
 * The clock arcs count from the clock ports and include the block's own tree.
   Each clock port also has min and max clock-tree-path arcs, which give its
   insertion delay.
-* The SDC drives every input with an sg13g2_buf_2, clock ports included, and
-  write_timing_model keeps that driver in every clock arc. Against an ideal
-  driver, clock-to-output and hold values are larger, and setup values smaller,
-  by 0.31 ns at slow and 0.12 ns at fast on ``clk`` and by 0.40 ns and 0.14 ns
-  on ``adc_clk``. A chip that drives the clocks from its own tree should take
-  this off, or it reads setup into the block and hold on the block's outputs as
-  better than they are.
+* The SDC drives every input with an sg13g2_buf_2, but the clock ports are
+  left undriven in the sessions that write the models (``dfs_model_view``),
+  because write_timing_model keeps a port's driver in every arc of its clock.
+  With the driver the arcs read 0.31 ns (slow) and 0.12 ns (fast) later on
+  ``clk`` and 0.40 ns and 0.14 ns later on ``adc_clk``, which would show setup
+  into the block and hold on its outputs as better than they are. The chip's
+  own clock driver and tree are added at the chip.
 * write_timing_model sets the port delays, the loads and the 5% derates of the
   SDC aside while it builds the arcs, and a model written without the derates
   came out the same. The chip applies its own derates and loads. Output arcs are
@@ -114,17 +115,17 @@ following.
 Parasitics
 ~~~~~~~~~~
 
-One nominal set is handed off, the one that the final report extracts with the
-platform's OpenRCX rules, and both models are timed with it. The kit's OpenRCX
-rules hold a single nominal model, so extract_parasitics gives no corner sets.
-Sign-off extracts its own corner parasitics, and its slacks can differ from
-those of the models on paths that are mostly wire.
+The final report extracts the routed wires with the kit's OpenRCX rules and
+cut resistances, as sign-off does, and scales the capacitance by 1.12 for the
+slow corner and 0.88 for the fast one, since the rules hold a single nominal
+model. Each model is timed with its own set, and both sets are handed off.
 
 Constraints
 ~~~~~~~~~~~
 
-``dfs_detector.sdc`` is mode func as the flow reads it for the timing models,
-written back by OpenSTA with every name resolved and with no procedures. Read
+``dfs_detector.sdc`` is mode func as the flow reads it for the timing models
+(clock ports undriven), written back by OpenSTA with every name resolved and
+with no procedures. Read
 back on the final database, it gives the flow's worst slacks. It
 holds the clocks, their uncertainty, the case analysis, the drivers and loads,
 the derates, the port budgets and the crossing exceptions. The port budgets

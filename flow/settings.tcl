@@ -158,6 +158,9 @@ dfs_setting RSZ_SETUP_MARGIN     0.2    ;# ns, after the tree on placement paras
 dfs_setting RSZ_GRT_SETUP_MARGIN 0.1    ;# ns, at global route
 dfs_setting RSZ_HOLD_MARGIN      0.15   ;# ns; 0.1 still left misses of 13 ps once extracted
 dfs_setting RSZ_TNS_PERCENT      100
+# The drive-1 buffer is kept out of every repair: as a fanout buffer it took 1.6 ns on
+# 0.3 pF once the routed wires were extracted, on the worst setup paths of the second pass.
+set ::RSZ_DONT_USE {sg13g2_buf_1}
 # Slew and capacitance kept this far (percent) under the limits: single drive-1 buffers on
 # long nets otherwise take over a nanosecond each once extracted.
 dfs_setting RSZ_SLEW_MARGIN 40
@@ -177,9 +180,9 @@ dfs_setting ECO_RCX_RULES [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech libre
 set ::ECO_CUT_OHMS {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::ECO_CAP_SLOW 1.12
 set ::ECO_CAP_FAST 0.88
-dfs_setting ECO_SETUP_MARGIN 0.05   ;# ns
+dfs_setting ECO_SETUP_MARGIN 0.2    ;# ns; nets that the repair changes are timed without wires until rerouted
 dfs_setting ECO_HOLD_MARGIN  0.05   ;# ns
-dfs_setting ECO_SLEW_MARGIN  10     ;# percent
+dfs_setting ECO_SLEW_MARGIN  20     ;# percent
 dfs_setting ECO_CAP_MARGIN   10     ;# percent
 
 # DETAILED ROUTE, FILL AND STREAM
