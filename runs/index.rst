@@ -59,12 +59,22 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - 1,144,239
      - ``first_pass.rst``
    * - second-pass
-     - this commit
-     - GDS, flow report only
-     - -0.557 (flow)
-     - -8.76 (flow)
-     - +0.061
+     - c388fbd
+     - GDS, sign-off without lock, function and project groups
+     - -1.099 (sign-off), -0.557 (flow)
+     - -62.46 (sign-off), -8.76 (flow)
+     - met (sign-off)
      - 0
-     - router 0; decks not run
+     - router 0; deck see record
      - 1,167,610
      - ``second_pass.rst``
+   * - eco-trial
+     - 9b6fee1 (ECO stage on the second pass)
+     - ECO, routed and extracted
+     - -1.312 (ECO extraction)
+     - -152.0 (ECO extraction)
+     - met
+     - 0
+     - router 0
+     - not taken
+     - ``eco_trial.rst``

@@ -38,12 +38,12 @@ proc dfs_read_libs {} {
             read_liberty -corner $c [file join $::SRAM_DIR lib ${m}_$::SRAM_CORNER($c).lib]
         }
     }
-    set_dont_use [get_lib_cells $::RSZ_DONT_USE]
 }
 
 proc dfs_read_db {name} {
     read_db [dfs_file $name]
     dfs_read_libs
+    set_dont_use [get_lib_cells $::RSZ_DONT_USE]
 }
 
 proc dfs_write {name {def 1}} {
