@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/checks/checks.mk
 
-.PHONY: all cases model-check bench bench-mutants early ci signoff signoff-run clean
+.PHONY: all cases model-check bench bench-mutants early ci signoff clean
 
 all: flow
 
@@ -44,12 +44,23 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The whole layout, then the command, then the own checks on the final netlist; the command's
-# verdict is kept in its log and the own checks still run after an open or failing verdict.
+# The whole layout, then the command, then the own checks on the final netlist and layout,
+# then the hand-off views. The command's verdict is kept in its log, every own check runs
+# after an open or failing verdict, and the target fails unless all of them pass and the
+# verdict is SIGNOFF PASS.
+OWN_CHECKS := checks checks-bad check-own check-own-bad
+
 signoff: flow-layout
+	@mkdir -p build
 	-$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log
-	$(MAKE) --no-print-directory checks checks-bad
-	grep -q '^SIGNOFF PASS' build/signoff.log
+	@passed=0; failed=0; : > build/own_checks.log; \
+	for target in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "PASS $$target" >> build/own_checks.log; \
+	  else failed=$$((failed + 1)); echo "FAIL $$target" >> build/own_checks.log; fi; \
+	done; \
+	cat build/own_checks.log; echo "own checks: $$passed passed, $$failed failed"; \
+	$(MAKE) --no-print-directory handoff; \
+	grep -q '^SIGNOFF PASS' build/signoff.log && test $$failed -eq 0
 
 clean: flow-clean
 	rm -rf build/signoff

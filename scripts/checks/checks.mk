@@ -74,3 +74,99 @@ check-xprop: $(NETLIST)
 check-xprop-bad: $(NETLIST)
 	$(CHECKS_SIM) xprop --netlist $(NETLIST) --build $(CHECKS_BUILD)/xprop_bad --timeout $(CHECKS_TIMEOUT) \
 	  --edit $(XPROP_BAD_EDIT) --expect-fail '$(XPROP_BAD_EXPECT)'
+
+# OWN LAYOUT CHECKS
+# On the routed database and on the sign-off command's output, which make signoff writes to
+# SIGNOFF_OUT. Each check's log is kept in CHECKS_BUILD and its result lines are shown.
+SIGNOFF_OUT     ?= $(CHECKS_ROOT)/build/signoff/dfs_detector
+CHECKS_FINAL_DB ?= $(CHECKS_DB_DIR)/final.odb
+CHECKS_THREADS  ?= 3
+CHECKS_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECKS_MODES    := func shift mbist
+CHECKS_CORNERS  := slow fast
+CHECKS_SPEF_slow := slow_1p08V_125C
+CHECKS_SPEF_fast := fast_1p32V_m40C
+CHECKS_NOISE    := ^(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO|\[WARNING)
+
+# $(call checks_or,ENVIRONMENT,SCRIPT)
+checks_or = env FLOW_ROOT=$(CHECKS_ROOT) FLOW_BUILD=$(CHECKS_BUILD) FLOW_THREADS=$(CHECKS_THREADS) $(1) \
+  timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit $(2)
+
+# $(call checks_log,LOG,COMMAND): the command's exit status, with its result lines shown
+checks_log = { $(2) > $(1) 2>&1; rc=$$?; grep -v -E '$(CHECKS_NOISE)' $(1); (exit $$rc); }
+
+# $(call checks_bad,LOG,COMMAND,REGEX): passes only if the command fails with REGEX in its log
+define checks_bad
+	@mkdir -p $(dir $(1))
+	@if $(2) > $(1) 2>&1; then echo "   NOT caught: the check passed on its bad input, log in $(1)"; exit 1; fi; \
+	if grep -E '$(3)' $(1) | sed 's/^/   /' | grep .; then echo "   caught, log in $(1)"; \
+	else echo "   the check failed, but not with /$(3)/, log in $(1)"; exit 1; fi
+endef
+
+CHECKS_CURRENTS  = $(foreach f,$(wildcard $(SIGNOFF_OUT)/ir/*.current.csv),--current $(notdir $(f:.current.csv=))=$(f))
+CHECKS_EM        = timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) $(CHECKS_DIR)/em.py --tech-lef $(CHECKS_TECH_LEF) --shapes $(CHECKS_BUILD)/em/shapes.tsv
+CHECKS_EM_BAD    := --current VDD=$(CHECKS_CASES)/em_bad_VDD.csv --current VSS=$(CHECKS_CASES)/em_bad_VSS.csv
+CHECKS_SLEW_BAD  := $(CHECKS_CASES)/clock_slew_bad_root.tcl
+
+# $(call checks_slew,MODE,CORNER,PRELOAD,DIR)
+checks_slew = $(call checks_or,CHECKS_DB=$(CHECKS_FINAL_DB) CHECKS_MODE=$(1) CHECKS_CORNER=$(2) CHECKS_PRELOAD=$(3) \
+  CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/$(CHECKS_SPEF_$(2)).spef CHECKS_OUT=$(CHECKS_BUILD)/$(4)/$(1)_$(2),$(CHECKS_DIR)/clock_slew.tcl)
+
+.PHONY: check-own check-own-bad check-em check-em-bad check-clock-width check-clock-width-bad \
+        check-utilization check-utilization-bad check-clock-slew check-clock-slew-bad
+
+check-own: check-em check-clock-width check-utilization check-clock-slew
+
+check-own-bad: check-em-bad check-clock-width-bad check-utilization-bad check-clock-slew-bad
+
+# ELECTROMIGRATION
+$(CHECKS_BUILD)/em/shapes.tsv: $(CHECKS_FINAL_DB) $(CHECKS_DIR)/em_shapes.tcl
+	@mkdir -p $(dir $@)
+	@$(call checks_or,CHECKS_DB=$< CHECKS_SHAPES=$@,$(CHECKS_DIR)/em_shapes.tcl) > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; echo "supply shapes not written, log in $@.log"; exit 1; }
+
+check-em: $(CHECKS_BUILD)/em/shapes.tsv
+	@$(call checks_log,$(CHECKS_BUILD)/em/em.log,$(CHECKS_EM) $(CHECKS_CURRENTS))
+
+check-em-bad: $(CHECKS_BUILD)/em/shapes.tsv
+	$(call checks_bad,$(CHECKS_BUILD)/em/em_bad.log,$(CHECKS_EM) $(CHECKS_EM_BAD),^FAIL: VDD strap Metal1 )
+
+# CLOCK WIRE WIDTH
+check-clock-width: $(CHECKS_FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call checks_log,$(CHECKS_BUILD)/clock_width.log,$(call checks_or,CHECKS_DB=$<,$(CHECKS_DIR)/clock_width.tcl))
+
+check-clock-width-bad: $(CHECKS_FINAL_DB)
+	$(call checks_bad,$(CHECKS_BUILD)/clock_width_bad.log,$(call checks_or,CHECKS_DB=$< \
+	  CHECKS_PRELOAD=$(CHECKS_CASES)/clock_width_bad_trunk.tcl,$(CHECKS_DIR)/clock_width.tcl),^FAIL: .* um wide, needs )
+
+# UTILIZATION
+check-utilization: $(CHECKS_FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call checks_log,$(CHECKS_BUILD)/utilization.log,$(call checks_or,CHECKS_DB=$<,$(CHECKS_DIR)/utilization.tcl))
+
+check-utilization-bad: $(CHECKS_FINAL_DB)
+	$(call checks_bad,$(CHECKS_BUILD)/utilization_bad.log,$(call checks_or,CHECKS_DB=$< \
+	  CHECKS_PRELOAD=$(CHECKS_CASES)/util_bad_extra_cells.tcl,$(CHECKS_DIR)/utilization.tcl),^UTILIZATION FAIL: )
+
+# CLOCK SLEW
+# One session for each mode and corner, so that no session holds two corners.
+check-clock-slew: $(CHECKS_FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)/clock_slew
+	@failed=0; \
+	$(foreach m,$(CHECKS_MODES),$(foreach c,$(CHECKS_CORNERS),\
+	  $(call checks_log,$(CHECKS_BUILD)/clock_slew/$(m)_$(c).log,$(call checks_slew,$(m),$(c),,clock_slew)) || failed=1;)) \
+	test $$failed -eq 0
+
+# The resized buffer must be named in a failing pin of some session.
+check-clock-slew-bad: $(CHECKS_FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)/clock_slew_bad
+	@passed=0; \
+	$(foreach m,$(CHECKS_MODES),$(foreach c,$(CHECKS_CORNERS),\
+	  $(call checks_slew,$(m),$(c),$(CHECKS_SLEW_BAD),clock_slew_bad) > $(CHECKS_BUILD)/clock_slew_bad/$(m)_$(c).log 2>&1 \
+	    && passed=1;)) \
+	if [ $$passed -eq 1 ]; then echo "   NOT caught: a session passed on the bad input"; exit 1; fi; \
+	buffer=$$(sed -n 's/^bad case: \([^ ]*\) .*/\1/p' $(CHECKS_BUILD)/clock_slew_bad/func_slow.log); \
+	if [ -n "$$buffer" ] && grep -h "^FAIL: .* $$buffer/[^ ]*: slew .* over" $(CHECKS_BUILD)/clock_slew_bad/*.log | sed 's/^/   /' | grep .; \
+	then echo "   caught, logs in $(CHECKS_BUILD)/clock_slew_bad"; \
+	else echo "   every session failed, but none on the resized buffer '$$buffer'"; exit 1; fi
