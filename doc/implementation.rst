@@ -19,10 +19,12 @@ Make target               Script                           Database
 ``flow-cts``              ``clock_tree.tcl``               ``8_cts.odb``
 ``flow-groute``           ``global_route.tcl``             ``9_groute.odb``
 ``flow-route``            ``detail_route.tcl``             ``10_route.odb``
+``flow-extract``          ``extract.tcl``                  SPEF of the first route
 ``flow-eco``              ``eco.tcl``                      ``11_eco.odb``
 ``flow-final``            ``finish.tcl``                   ``final.odb``, ``final.v``
 ``flow-gds``              ``stream.tcl``                   ``final.gds``
 ``flow-report``           ``report.tcl``                   SPEF, reports
+``handoff``               ``handoff.tcl``                  hand-off views
 ``flow-check``            ``check.tcl`` in each mode       reports only
 ``flow-fpcheck``          ``check_floorplan.tcl``          reports only
 ========================= ================================ ==========================
@@ -68,12 +70,18 @@ Stages
   0.15 above, repairs antennas with diodes, and repairs timing on global-route
   parasitics only where it is short of its margin.
 * Detailed routing is followed by up to three rounds of antenna repair.
-* The ECO stage extracts the routed wires with the kit's rules and cut
-  resistances, repairs slew, capacitance, setup and hold with margins that
-  cover the sign-off slow corner's extra RC, legalizes only the new and resized
-  cells, and reroutes the nets whose pins changed. The placement repairs work
-  on estimated wires, and a few drive-1 buffers on long nets only show once the
-  wires are extracted.
+* The extraction stage extracts the routed wires of the first detailed route
+  with the kit's rules and cut resistances, as sign-off does, and scales the
+  capacitance by 1.12 for the slow corner and 0.88 for the fast one. It runs in
+  a session that writes no database, since extraction drops the router's
+  patches.
+* The ECO stage reads those parasitics onto the global-routed database that the
+  first detailed route started from, repairs slew, capacitance, setup and hold
+  against them, legalizes only the new and resized cells, and routes the block
+  again in full. The repairs at placement work on estimated wires, and a few
+  long nets only show once the wires are extracted. A detailed route on top of
+  the first one is not used, because it left 275 nets with a non-default rule
+  open (run third-pass).
 * The finish stage adds fill cells (no decap cells, which break M1.b), renames
   any cell that shares its name with a net, and writes the database and the
   netlist. ``stream.tcl`` writes the GDS with KLayout from the kit's layouts.

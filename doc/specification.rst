@@ -519,3 +519,30 @@ cells              32,000 placed planned, 64,000 ceiling
 The peak workload is the full sample stream, a pulse every 150 us and searches
 running back to back. The testbench's workload run produces it, and its power
 window covers a whole search and a pulse update.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 539bf54, which the first full pass and
+every later layout were built from. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, named in its commit message
+and in the run record that follows it. The testbench, the model and the flow are
+not frozen.
+
+The routed layout of run third-pass (commit 0ae52ac) fixes the outline:
+
+=========================== ==============
+Figure                      Value
+=========================== ==============
+standard cells (no fill)    1,179,754 um2
+macros                      1,009,153 um2
+L core (3.01 x 1.88 mm box  4,251,754 um2
+less its northeast quarter)
+utilization                 51.5%
+=========================== ==============
+
+At 53% the same cells and macros need an L core of 4,130,000 um2, that is
+H = 1.853 mm and W = 2.965 mm. That outline is taken for the next full pass.
+The present layout keeps H = 1.88 mm until it has been routed at the smaller
+size.
+

@@ -78,7 +78,7 @@ flow-extract: flow-route
 	  -- $(FLOW_ROOT)/flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/10_route.odb \
 	  -- env DFS_EXTRACT_DB=10_route.odb DFS_EXTRACT_PREFIX=10_route $(FLOW_OR) $(FLOW_ROOT)/flow/extract.tcl
 flow-eco: flow-extract
-	$(call flow_stage,eco,eco.tcl,10_route.odb,11_eco.odb,$(FLOW_SDC) $(FLOW_BUILD)/10_route_slow.spef $(FLOW_BUILD)/10_route_fast.spef)
+	$(call flow_stage,eco,eco.tcl,9_groute.odb,11_eco.odb,$(FLOW_SDC) $(FLOW_BUILD)/10_route_slow.spef $(FLOW_BUILD)/10_route_fast.spef)
 flow-final: flow-eco
 	$(call flow_stage,finish,finish.tcl,11_eco.odb,final.odb)
 flow-gds: flow-final
