@@ -79,31 +79,62 @@ Known gaps
   data registers loaded from unwritten macros. Such a pin toggles at random in
   silicon. ``scan_out`` is a test output, so the four-state check leaves it out.
 
-Own netlist checks
-------------------
+Own netlist and layout checks
+-----------------------------
 
 ``make checks`` runs three simulations in Icarus on a gate netlist written from
 the latest database (the placed one until a routed one exists), with a 100 ps
 Q delay on every flop, since the kit's models lose bits behind a clock tree
-without it. ``make checks-bad`` shows each of them failing on a bad input from
-``tests/cases``.
+without it. ``make check-own`` runs four layout checks on the final database
+and on the sign-off command's output. ``make checks-bad`` and
+``make check-own-bad`` show each of them failing on a bad input from
+``tests/cases``. ``make signoff`` runs all of them after the command. Results
+are from run third-pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it does
-     - Result on the placed netlist
+     - Result
    * - ``check-scan``
      - shifts a pattern through all eight chains with ``test_mode`` and
        ``scan_en`` high
-     - chains of 1,005 (0 to 5), 1,006 and 218 emerge exactly; swapped scan
+     - pass, chains of 1,005 (0 to 5), 1,006 and 218 shift exactly; swapped scan
        inputs are caught
    * - ``check-mbist``
      - runs MBIST and reads ``MBIST_STATUS``
-     - done after 18,438 cycles, no fail; a stuck bit in bank 5 or in log word
-       1 sets its bit
+     - pass, done after 18,438 cycles with no fail; a stuck bit in bank 5 or in
+       log word 1 sets its bit
    * - ``check-xprop``
      - four-state reset, then idle traffic and register reads
-     - reg_ack, irq, mbist_done and mbist_fail never unknown; an unreset fail
-       flop is caught
+     - pass, reg_ack, irq, mbist_done and mbist_fail never unknown; an unreset
+       fail flop is caught
+   * - ``check-em``
+     - each supply segment and via array of the command's current files at
+       1.25 times the current, against 70% of half the LEF DC limit
+     - pass, worst 0.719 of the limit on a VDD Metal1 rail, worst via array
+       TopVia2 at a south tap 0.216, worst net VDD
+   * - ``check-clock-width``
+     - every clock net whose loads are all clock buffers carries the rule and
+       is routed at twice the layer width or more, away from pin tapers
+     - pass, 639 such nets, all at double width
+   * - ``check-utilization``
+     - (standard cells + macros) / L core on the routed layout, at most 53%
+     - pass, 51.48%
+   * - ``check-clock-slew``
+     - slew at every clock-tree pin against the SDC's clock-path limit, one
+       session for each mode and corner
+     - fail, 0.233 ns at slow behind the clock gate of radar type 3's
+       thresholds, and 274 open clock nets without parasitics
+
+Choices in the EM check, written down because they decide its figure:
+
+* Wire widths are not in the current files, so each segment is held to the
+  narrow side of the widest supply shape that holds both its ends, which
+  errs low.
+* Segments that lie wholly inside a cell's or a macro's own pins are counted
+  but not judged, since they are the kit's cell layout and not the grid
+  (worst 0.662 of the limit in run third-pass).
+* Via current is summed over each via array and divided by its cuts, against
+  the kit's limit for one cut.

@@ -78,3 +78,23 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - router 0
      - not taken
      - ``eco_trial.rst``
+   * - third-pass
+     - 0ae52ac (layout), 2967b43 (sign-off)
+     - GDS, make signoff from a clean checkout
+     - +0.075 (sign-off, 275 nets without parasitics)
+     - 0.00
+     - -0.062
+     - 0
+     - routing 275 opens; deck see record
+     - 1,179,754
+     - ``third_pass.rst``
+   * - eco-preroute
+     - c84f95c (ECO stage on third-pass)
+     - GDS, sign-off of timing, routing, LVS
+     - +0.08 (flow); slack passes (sign-off)
+     - 0.00
+     - met (sign-off)
+     - 0
+     - routing and LVS pass; deck not run
+     - see record
+     - ``eco_preroute.rst``
