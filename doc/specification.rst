@@ -360,11 +360,24 @@ M6    up        read checkerboard
 The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
 ``BIST_EN`` of every macro changes only with an idle cycle on each side, and
 functional requests are held off from one cycle before ``BIST_EN`` rises until
-one cycle after it falls. ``mbist_done`` rises when the last group ends and
-stays high while ``mbist_en`` is high. ``mbist_fail`` and the per-macro bits of
-``MBIST_STATUS`` are sticky until the next run starts. When ``mbist_en`` falls,
-early or not, the block restarts as after reset (log pointers, histogram clear,
-window), since the March has overwritten every macro.
+one cycle after it falls. ``BIST_EN`` rises in the second cycle after the first
+``clk`` edge at which ``mbist_en`` is high, so no record is written from that
+edge on, and ``LOG_STATUS`` keeps the value it has after that edge until the
+restart. ``mbist_done`` rises when the last group ends and stays high while
+``mbist_en`` is high. ``mbist_fail`` and the per-macro bits of ``MBIST_STATUS``
+are sticky until the next run starts.
+
+When ``mbist_en`` falls, early or not, the block restarts as after reset, since
+the March may have overwritten any macro. The log pointer and the count in
+``LOG_STATUS`` return to 0, the histogram is cleared and the window restarts.
+The pulse detector keeps running through the test. Pulses that close during the
+test are never logged, and those that close after the restart are logged from
+entry 0 on, the first of them with the break flag. The log can therefore
+already hold records when the host first reads ``LOG_STATUS`` after the stop,
+and every entry below the pointer then holds a valid record logged after the
+restart. Entries at and above the pointer keep what the test left in them,
+which after a stop before the log pair's group is their content from before the
+run.
 
 The wrappers drive REN and WEN low whenever MEN is low, so idle macros draw no
 clock power, and tie ``A_DLY`` and ``B_DLY`` to 1 as the datasheet requires.

@@ -30,7 +30,9 @@ Run                              What it checks
 ``+test=reset_sweep``            200 ns resets, alone and together, from random traffic,
                                  swept over the cycles of a FIFO transfer
 ``+test=mbist``                  MBIST in traffic, hold-off, the March background left in
-                                 the log, the restart after it, an early stop
+                                 the log, the restart after it, an early stop with records
+                                 already logged at the first read, ``LOG_STATUS`` held from
+                                 the first MBIST cycle across a swept pulse close
 ``+test=burst``                  5,000 one-frame pulses every 46 cycles: searches still run,
                                  backlog restarts and their end, torn-record protection
 ``+test=cases``                  the model's tones, chirp, overlong, pri, window and gap
@@ -40,34 +42,63 @@ Run                              What it checks
 Results
 -------
 
-Figures are from ``signoff run --only lock,design,bench,coverage,mutants`` at
-commit ebd13dc.
+Figures are from ``signoff run --only lock,design,bench,coverage,mutants`` with
+the present testbench on the frozen RTL.
 
 ========================== ===================================
 Figure                     Value
 ========================== ===================================
-bench runs                 11 of 11 pass, about 27 s together
+bench runs                 11 of 11 pass, about 30 s together
 dropped samples            0
 longest pulse update       43 cycles (limit 96)
-coverage                   lines, branches and toggles pass
-mutants, all modules       29 of 30 caught
+coverage                   lines 99.0%, branches 97.1% (limit 90%)
+mutants, all modules       30 of 30 caught
 mutants, control logic     20 of 20 caught
 ========================== ===================================
 
-The surviving mutant holds the log's MBIST hold-off term at its functional value.
-Records never reach that gate during MBIST, since the detector's own log enable
-already drops them, so the term is redundant at the ports and no port-level test
-can show it.
+The mutant that holds the log's MBIST hold-off term at its functional value
+survived earlier runs. A record does reach that gate during MBIST, in the first
+MBIST cycle, when its pulse closed in the cycle in which ``mbist_en`` rose. The
+mutant then moves the log pointer once after the run has begun, which the rule
+in the specification (Memory BIST) forbids. The hold-off check of the ``mbist``
+run shows this at the ports. Each of its eleven trials places a pulse so that it
+closes a fixed number of cycles after the first ``clk`` edge that follows the
+write of the closing frame's last sample. ``mbist_en`` rises 41 to 51 cycles
+after that edge, one cycle later in each trial. A ``LOG_STATUS`` read presented
+at the same falling edge as ``mbist_en`` is taken in the first MBIST cycle, and
+a second read later in the run must agree with it. The trials must see the pulse
+both dropped and logged before the run, so the sweep is known to cross the
+close, and a change of the latency fails the check instead of leaving it blind.
+The mutant is caught at offset 46 with each of the 40 seeds run.
+
+The early stop of the ``mbist`` run is made after a random 300 to 9,000 cycles,
+and when it is short the pulses of its train that close after the restart are
+logged before the first read of ``LOG_STATUS``. The check therefore takes the
+records below the pointer as the train's, requires the count to equal the
+pointer and the first record to carry the break flag, and judges the interrupt
+status against the histogram model, which holds the intervals from those records
+to the pulses after them. With the log pointer's restart ignored after the
+first MBIST run, in a copy of the RTL outside the repository, the check stops at
+the first stale record below the pointer. The listed run has seed 3. The other
+seeds were run with the same build and command line, changing only ``+seed``.
+
+======================== ===================================================
+Testbench and seeds      Result of ``+test=mbist``
+======================== ===================================================
+earlier, seeds 1 to 20   10 fail, at the pointer read with seeds 1, 10, 11
+                         and 20 and at the interrupt status with seeds 4, 5,
+                         9, 12, 13 and 18
+present, seeds 1 to 40   all pass, and seeds 1, 10, 11, 20, 24, 29, 35, 37
+                         and 38 find one record logged before the first read
+present, seeds 1 to 40,  all fail at the hold-off check, offset 46
+with the mutant
+======================== ===================================================
 
 Known gaps
 ----------
 
 * A failing ``mbist_fail`` cannot be caused from the ports. The MBIST check on
   the netlist uses a macro model with a stuck bit instead.
-* The early-stop check of the ``mbist`` run reads the log pointer after the
-  stop, and with some seeds (seed 1) a pulse is logged before that read, so the
-  check fails there. The listed seed 3 passes. The check, not the design, is at
-  fault.
 * A search result meeting a W1C write in the same cycle and a host read in the
   exact cycle in which port A writes the same entry cannot be timed from the
   ports, so only the unit tests of the RTL cover them.

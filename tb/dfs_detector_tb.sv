@@ -108,6 +108,9 @@ module dfs_detector_tb;
   localparam int          LOG_READ_LIMIT = 40;
   localparam int          HIST_READ_LIMIT = 600;
 
+  localparam int HOLD_FIRST = 41;   // mbist_en offsets from hold_cycle, across the pulse close
+  localparam int HOLD_LAST  = 51;
+
   localparam int FILTER_FIRST_TAP = 0;
   localparam int FILTER_LAST_TAP  = 1;
 
@@ -238,6 +241,10 @@ module dfs_detector_tb;
 
   // BLANKING
   real    adc_negedge_time = 0.0;
+
+  // MBIST HOLD-OFF
+  longint hold_driven = -1;
+  longint hold_cycle = 0;   // first clk edge after the closing frame's last sample is written
 
   // BENCH PROCEDURES
   class bench;
@@ -2334,12 +2341,17 @@ module dfs_detector_tb;
     static task automatic test_mbist();
       logic [31:0] log_during;
       logic [31:0] data;
+      logic [31:0] engine;
       logic [31:0] searches;
+      logic [7:0]  want;
       longint first;
       longint start;
       int     length;
       int     march_cycles;
       int     entry;
+      int     dropped;
+      int     kept;
+      bit     counted;
 
       check_reset_values(1'b0);
       write_reg(ADDR_SEARCH_INTERVAL, 32'd1000);
@@ -2440,9 +2452,19 @@ module dfs_detector_tb;
       after_mbist();
       wait_clear(700);
       write_reg(ADDR_IRQ_STATUS, 32'hFF);
-      expect_reg(ADDR_LOG_STATUS, 32'h0, 32'h0000_01FF, "LOG_STATUS entry after the early stop");
-      expect_reg(ADDR_ENGINE_STATUS, 32'h0, 32'h01FF_01FF, "ENGINE_STATUS after the early stop");
+
+      // Pulses of the train that close after the restart may already be logged, from entry 0 on.
+      read_reg(ADDR_ENGINE_STATUS, engine);
+      read_reg(ADDR_LOG_STATUS, data);
+      $display("  LOG_STATUS 0x%08h at the first read after the stop", data);
+      if (data[31:16] != 16'(data[8:0]))
+        fail($sformatf("LOG_STATUS 0x%08h after the early stop, its count does not restart with the entry", data));
+      if (engine[8:0] > data[8:0] || engine[24:16] != engine[8:0])
+        fail($sformatf("ENGINE_STATUS 0x%08h after the early stop, not a window from entry 0 (LOG_STATUS 0x%08h)",
+                       engine, data));
+      collect();
       expect_reg(ADDR_MBIST_STATUS, 32'h0, 32'h0000_03FF, "MBIST_STATUS fail bits after the early stop");
+
       // Groups run in order with the log pair last, so a stop inside the first two leaves the log
       // as the full March left it. Pulses that closed during the run must not have been written.
       if (length < 2 * march_cycles / 3 - 100) begin
@@ -2456,10 +2478,68 @@ module dfs_detector_tb;
       first = next_frame(8 * (taps + 2));
       run_pulses(first, 4, 400, 3, 2, 300, "after the early stop");
       check_engine_state(0, 1'b0, 1'b1);
+      if (!seq_break[0])
+        fail("first record after the early stop has no break flag");
+
+      // Train records logged after the restart give true intervals to the pulses after it.
+      want = search_model();
       read_reg(ADDR_IRQ_STATUS, data);
-      if (data[1] || data[2])
-        fail($sformatf("IRQ_STATUS 0x%02h shows a false match after the early stop", data));
+      if ((data[7:0] & ~want) != 8'h0)
+        fail($sformatf("IRQ_STATUS 0x%02h shows a false match after the early stop (histogram gives 0x%02h)", data,
+                       want));
       end_check();
+
+      begin_check("R4 log held from the first MBIST cycle");
+      dropped = 0;
+      kept = 0;
+      for (int offset = HOLD_FIRST; offset <= HOLD_LAST; offset++) begin
+        held_log_trial(offset, counted);
+        if (counted)
+          kept++;
+        else
+          dropped++;
+      end
+      $display("  %0d pulses dropped and %0d logged before the run over offsets %0d to %0d", dropped, kept,
+               HOLD_FIRST, HOLD_LAST);
+      if (dropped == 0 || kept == 0)
+        fail("bench: the offsets do not reach across the close of the pulse");
+      end_check();
+    endtask
+
+    // The pulse closes a fixed number of cycles after hold_cycle, so stepping the offset moves the
+    // rise of mbist_en across the close one cycle at a time. The first read is presented at the
+    // same falling edge as mbist_en and is taken in the first MBIST cycle, and LOG_STATUS must not
+    // move after it.
+    static task automatic held_log_trial(input int offset, output bit counted);
+      logic [31:0] previous;
+      logic [31:0] early;
+      logic [31:0] late;
+      longint first;
+      first = next_frame(16);
+      pulse_at(first, 3, 3, 300, $sformatf("at MBIST offset %0d", offset));
+      make_optional(1);
+      read_reg(ADDR_LOG_STATUS, previous);
+      hold_cycle = 0;
+      hold_driven = number_of(first + 8 * (filter_delay + 4));
+      do
+        tick(1);
+      while (hold_cycle == 0 || cycle < hold_cycle + offset);
+      if (cycle != hold_cycle + offset)
+        fail($sformatf("bench: offset %0d already passed when the trial reached it", offset));
+      drive_mbist_en = 1'b1;
+      -> apply_inputs;
+      read_reg(ADDR_LOG_STATUS, early);
+      tick(8);
+      read_reg(ADDR_LOG_STATUS, late);
+      if (late != early)
+        fail($sformatf("LOG_STATUS moves from 0x%08h to 0x%08h after mbist_en rose (offset %0d)", early, late,
+                       offset));
+      counted = early[31:16] != previous[31:16];
+      drive_mbist_en = 1'b0;
+      -> apply_inputs;
+      tick(4);
+      after_mbist();
+      wait_clear(700);
     endtask
 
     // TEST: BURST OF MINIMAL PULSES
@@ -2795,6 +2875,11 @@ module dfs_detector_tb;
         bench::fail("reg_ack or irq unknown");
     end
     ack_before = (reg_ack === 1'b1);
+  end
+
+  always @(posedge adc_clk) begin
+    if (driven == hold_driven && hold_cycle == 0)
+      hold_cycle = cycle + 1;
   end
 
   always @(negedge adc_clk) begin
