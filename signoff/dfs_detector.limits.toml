@@ -79,3 +79,7 @@ max = 0
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 96
+
+[[goal]]
+figure = "die_area_um2"
+max = 5870000
