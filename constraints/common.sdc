@@ -66,10 +66,11 @@ set dfs_sample [dfs_sdc_need ports {adc_valid adc_i* adc_q*}]
 set_input_delay {*}$dfs_adc_outside -max $dfs_sample_in $dfs_sample
 set_input_delay {*}$dfs_adc_outside -min 0.0 $dfs_sample
 
-# ---- adc_clk: ADC reset (asynchronous assert, see the crossings below)
+# ---- adc_clk: ADC reset
+# Asynchronous: every path from it is bounded by a maximum delay below, counted from the pin,
+# so it takes no port budget and its delay is stated at the clock's edge.
 set dfs_adc_reset [dfs_sdc_need ports adc_rst_n]
-set_input_delay {*}$dfs_adc_outside -max $dfs_other_io $dfs_adc_reset
-set_input_delay {*}$dfs_adc_outside -min 0.0 $dfs_adc_reset
+set_input_delay -clock adc_clk 0.0 $dfs_adc_reset
 
 # ---- adc_clk: scan chain 7 holds every adc_clk register
 set dfs_adc_scan_in  [dfs_sdc_need ports {scan_in[7]}]
@@ -95,10 +96,10 @@ set_input_delay  {*}$dfs_clk_outside -min 0.0 $dfs_tx
 set_output_delay {*}$dfs_clk_outside -max $dfs_irq_out $dfs_irq
 set_output_delay {*}$dfs_clk_outside -min 0.0 $dfs_irq
 
-# ---- clk: core reset (asynchronous assert, see the crossings below)
+# ---- clk: core reset
+# Asynchronous, as adc_rst_n above.
 set dfs_core_reset [dfs_sdc_need ports rst_n]
-set_input_delay {*}$dfs_clk_outside -max $dfs_other_io $dfs_core_reset
-set_input_delay {*}$dfs_clk_outside -min 0.0 $dfs_core_reset
+set_input_delay -clock clk 0.0 $dfs_core_reset
 
 # ---- clk: test ports (scan chains 0 to 6, scan enable, test mode, memory BIST)
 set dfs_test_in  [dfs_sdc_need ports {test_mode scan_en mbist_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -141,8 +142,10 @@ set_max_delay $dfs_max_cross -ignore_clock_latency -from [get_clocks adc_clk] -t
 set_false_path -hold -from [get_clocks adc_clk] -to $dfs_flush_d
 
 set dfs_async_resets [dfs_sdc_need ports {rst_n adc_rst_n}]
-# rst_n and adc_rst_n assert asynchronously (reset synchronizers u_core_reset, u_fifo.u_wr_reset,
-# and every register in test mode): bounded, and their release is synchronized, not timed.
+# rst_n and adc_rst_n assert asynchronously into the reset synchronizers (u_core_reset on clk,
+# u_fifo.u_wr_reset on adc_clk, which both feed) and every register in test mode, and the
+# synchronizers take the release. Assertion is bounded from the pin, without clock latency.
 set_max_delay $dfs_max_cross -ignore_clock_latency -from $dfs_async_resets
-# Asynchronous reset inputs: no hold (removal) relation to either clock.
+# Asynchronous reset inputs: no removal check, since a reset pulse lasts at least 200 ns and
+# the synchronizers take the release.
 set_false_path -hold -from $dfs_async_resets

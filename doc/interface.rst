@@ -51,6 +51,12 @@ or together, at any time. After ``rst_n`` rises the core leaves reset on the
 second ``clk`` edge. After ``adc_rst_n`` rises the FIFO write side leaves reset
 on the second ``adc_clk`` edge.
 
+Both resets assert asynchronously and are released through the reset
+synchronizers, so they take no port budget. Their delay is stated at the clock's
+edge at the pin, and every path from them is bounded by 8.0 ns from the pin
+without clock latency, like the clock-domain crossings. Neither has a removal
+check.
+
 Register port
 -------------
 
