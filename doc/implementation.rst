@@ -51,21 +51,32 @@ Stages
   pass over the existing shapes places the vias. pdngen draws the followpins and
   the Metal5 grids over the macros.
 * Global placement is timing driven. It is not routability driven, because the
-  placer reads the notch as congestion.
-* Detailed placement buffers the ports, repairs slew, capacitance, fanout and
-  setup on placement parasitics with ideal clocks, and writes the placement
-  timing report.
-* The clock tree stage first moves the reset synchronizers that ``rst_n``
-  feeds beside its pin (see Known weaknesses), then builds both trees with
-  leaves of at most 8 sinks. The root buffer of each tree is moved beside its
-  clock pin and the long net it then drives is buffered again, so that the
-  port's driver sees a short wire. Clock nets over the fanout limit or with slow
-  leaves are split by position. Each macro gets its own clock net, driven by a
-  buffer beside its pins and tapped on the tree where it lands 0.5 to 0.8 ns
-  ahead of the mean register arrival at the slow corner. Nets above the leaves
-  get a rule of double width and spacing. The constraints are then read again
-  with ``clock_tree_built`` set, and slew, setup and hold are repaired at both
-  corners.
+  placer reads the notch as congestion. After a first placement the
+  ``sample_fifo`` cells are moved into a band 150 um deep along the notch's west
+  face, where the sample pins are, keeping their order, and held there while the
+  rest is placed again. The placer's own regions cannot be used in this OpenROAD
+  version (GPL-0304, a region's utilization counted against every fixed cell of
+  the core), and the legalizer pushed other cells out of an inclusive region to
+  its edges.
+* Detailed placement buffers every port that switches, the static test inputs
+  included (their case analysis is lifted for it), repairs slew, capacitance,
+  fanout and setup on placement parasitics with ideal clocks, and writes the
+  placement timing report. No repair of the flow removes buffers, so the port
+  buffers stay.
+* The clock tree stage builds both trees with leaves of at most 8 sinks. The
+  root buffer of each tree is moved beside its clock pin, and every buffer that
+  a clock gate drives beside the gate, so that neither the port's driver nor a
+  drive-1 gate sees a long wire. The long nets that the moved buffers then drive
+  are buffered again. Clock nets over the fanout limit or with slow leaves are
+  split by position. A clock gate whose registers arrive more than 0.12 ns before
+  the mean at the slow corner gets buffers ahead of its clock pin. Each macro
+  gets its own clock net, driven by a buffer beside its pins and tapped on the
+  tree where it lands 0.5 to 0.8 ns ahead of the earlier of the mean register
+  arrival and its own launching registers' arrival, at the slow corner. Nets
+  above the leaves get a rule of double width and spacing. The constraints are
+  then read again with ``clock_tree_built`` set, and slew, setup and hold are
+  repaired at both corners, then slew and capacitance once more for the loads of
+  the hold cells.
 * Global route uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and
   0.15 above, repairs antennas with diodes, and repairs timing on global-route
   parasitics only where it is short of its margin.
@@ -77,7 +88,7 @@ Stages
   patches.
 * The ECO stage reads those parasitics onto the global-routed database that the
   first detailed route started from, repairs slew, capacitance, setup and hold
-  against them, legalizes only the new and resized cells, and routes the block
+  against them, then slew and capacitance again behind the new hold cells, legalizes only the new and resized cells, and routes the block
   again in full. The repairs at placement work on estimated wires, and a few
   long nets only show once the wires are extracted. A detailed route on top of
   the first one is not used, because it left 275 nets with a non-default rule
@@ -93,8 +104,8 @@ Checks
 ------
 
 ``check.tcl`` reads each mode's constraints with an unmatched object as an
-error, and fails on anything ``check_setup`` reports, on a crossing or
-asynchronous input with no maximum delay, on an illegal macro and on an
+error, and fails on anything ``check_setup`` reports, on a path from one clock
+to the other (the reset inputs' included) with no maximum delay, on an illegal macro and on an
 unconnected supply pin. ``check_floorplan.tcl`` holds the placed design to the
 floorplan and scan targets: utilization at placement against its pre-tree
 figure, keep-outs, pin sides, macro orientation and position, eight chains with

@@ -457,14 +457,20 @@ quadrant, which is left for the ADC. Standard cells of the routed block are
 about 0.70 to 0.84 mm2 (32,000 cells with about 6,700 scan flops at 64 um2, plus
 the tree and repair buffers) and the macros are 1.009 mm2 (8 x 402.6 x 219.8 um
 and 2 x 685.5 x 219.8 um). Utilization is (standard cells + macros) over the
-area of the L core, measured on the routed layout, where the 53% applies. With
-0.78 mm2 of cells that gives an L core of 3.4 mm2 (H about 1.68 mm, W about
-2.69 mm). The placed design has 1.02 mm2 of cells before the tree. With 15%
-growth to the routed layout, (1.18 + 1.01) / 0.53 gives an L core of 4.1 to
-4.3 mm2, so the floorplan uses H = 1.88 mm and W = 3.01 mm (4.25 mm2), each
-quadrant about 1.51 x 0.94 mm. The
-outline is fixed from the routed area of the first full pass. The check at
-global placement is held to the matching pre-tree figure, since the tree,
+area of the L core, measured on the routed layout, where the 53% applies.
+
+The first floorplan used an L core of 4.25 mm2 (H = 1.88 mm, W = 3.01 mm). The
+routed layout of the first full pass (see RTL freeze) had 1.180 mm2 of standard
+cells and 1.009 mm2 of macros, so at 53% the L core is
+
+    (1.180 + 1.009) / 0.53 = 4.13 mm2 = 0.75 x 1.6 x H^2, H = 1.856 mm.
+
+The outline takes H = 1.853 mm, rounded to 245 row pairs (H = 1852.2 um) and W
+= 1.6 H on the site grid (2963.5 um), an L core of 4,116,700 um2. With the 35 um
+margins (10 rows and 73 sites, 37.8 and 35.0 um) the die's bounding box is 3033.6
+x 1927.8 um, 5,848,200 um2, within the specification's 5,870,000 um2. The
+routed utilization is held to 53% within 0.5 points by our own script. The check
+at global placement is held to the matching pre-tree figure, since the tree,
 repair and scan add 15 to 30% of cell area after placement.
 
 * The die is the six-corner polygon where the tools accept it. Otherwise it is
@@ -478,7 +484,8 @@ repair and scan add 15 to 30% of cell area after placement.
   Metal5 crosses them.
 * The log pair stands in the southwest corner, one macro above the other with
   pins facing, and ``pulse_log`` between them.
-* ``sample_fifo`` sits at the sample pins on the notch's west face. The filter
+* ``sample_fifo`` sits at the sample pins in a band 150 um deep along the notch's
+  west face, starting 150 um above the inner corner. The filter
   bank fills the northwest quadrant, and ``fft8``, ``bin_power``,
   ``noise_floor``, ``band_detect`` and ``pulse_detector`` run toward the inner
   corner, which is about equally far from the log and the banks.
@@ -505,8 +512,12 @@ and splits into the northwest filter bank, the bank channel and the southwest
 log and register area. Nets above the leaf buffers use a rule of double width
 and spacing, and leaves drive at most 8 sinks (the kit's fanout limit). All four
 clock pins of a macro share one net, tapped 0.5 to 0.8 ns ahead of the mean
-register arrival at the slow corner. That skew gives the macro read path its
-margin and covers most of the macros' input hold. ``adc_clk`` has a small tree
+register arrival at the slow corner, or of its own launching registers where
+those arrive earlier (the log's write registers sit behind a clock gate). That
+skew gives the macro read path its margin and covers most of the macros' input
+hold. The buffer below each clock gate stands beside the gate, since the gate
+has drive 1, and a gate whose registers arrive early is delayed ahead of its
+clock pin. ``adc_clk`` has a small tree
 at the FIFO.
 
 Budgets

@@ -19,64 +19,6 @@ set index 0
 foreach inst [dict get $macros banks] { lappend labelled bank_$index $inst; incr index }
 lappend labelled log_lo [dict get $macros log_lo] log_hi [dict get $macros log_hi]
 
-# STATIC INPUTS
-# Case analysis holds these inputs in the functional mode, so repair leaves their nets alone,
-# yet their slew, capacitance and fanout are still checked (scan_en alone has over 7,000
-# loads). They are buffered with the case analysis lifted, and the constraints read again.
-unset_case_analysis [get_ports $::STATIC_INPUTS]
-repair_design
-dfs_read_sdc func
-
-# RESET SYNCHRONIZERS BESIDE THEIR PIN
-# The reset inputs are bounded by a maximum delay that ignores clock latency, yet their
-# budget counts from the mean register arrival, so the whole tree insertion comes off it.
-# The synchronizers that rst_n resets, and the gates next to the pin, are moved there.
-set moved {}
-foreach port $::RESET_NEAR_PORTS {
-    set bt [$block findBTerm $port]
-    set pbox [$bt getBBox]
-    set queue [list [$bt getNet] 0]
-    while {[llength $queue]} {
-        set queue [lassign $queue net depth]
-        foreach it [$net getITerms] {
-            if {![$it isInputSignal]} continue
-            set inst [$it getInst]
-            if {[dict exists $moved [$inst getName]]} continue
-            set master [$inst getMaster]
-            if {[$master isBlock]} continue
-            if {[$inst findITerm CLK] ne "NULL"} {
-                if {[[$it getMTerm] getName] eq "RESET_B" && [regexp $::RESET_SYNC_RE [$inst getName]]} {
-                    dict set moved [$inst getName] $inst
-                }
-                continue
-            }
-            dict set moved [$inst getName] $inst
-            if {$depth >= 3} continue
-            # a net of more loads is the reset distribution, where the walk ends
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] <= 9} {
-                    lappend queue [$out getNet] [expr {$depth + 1}]
-                }
-            }
-        }
-    }
-    # the tie cells of the synchronizers' inputs go along
-    foreach inst [dict values $moved] {
-        foreach it [$inst getITerms] {
-            if {![$it isInputSignal] || [$it getNet] eq "NULL"} continue
-            foreach drv [[$it getNet] getITerms] {
-                set tie [$drv getInst]
-                if {[$drv isOutputSignal] && [[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { dict set moved [$tie getName] $tie }
-            }
-        }
-    }
-    set x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
-    set y [expr {[[$block getCoreArea] yMin] + 2 * [dfs_um $::ROW_H]}]
-    foreach inst [dict values $moved] { $inst setLocation $x $y }
-    puts "moved beside $port: [lsort [dict keys $moved]]"
-}
-detailed_placement
-
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would balance the macros against the registers. They are hung on the
 # register tree by hand once it stands, ahead of the registers.
@@ -107,6 +49,26 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
         puts "root [$inst getName] moved beside $port"
     }
 }
+
+# GATED ROOTS AT THEIR GATES
+# The same holds below each clock gate, whose drive-1 output reached the root of its subtree
+# up to 130 um away (0.24 ns of slew at slow in the third pass). Every buffer that a gate
+# drives moves beside the gate.
+set gated 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] gx gy
+    foreach it [$net getITerms] {
+        if {![$it isInputSignal]} continue
+        set load [$it getInst]
+        if {![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+        $load setLocation $gx $gy
+        incr gated
+    }
+}
+puts "$gated gated subtree roots moved beside their gates"
 detailed_placement
 repair_clock_nets
 
@@ -222,6 +184,74 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# EARLY GATED BRANCHES
+# The tree builder balances a clock gate's own pin, not the registers below it, so a gate
+# with a wide subtree leaves them early (u_search.u_sum_gate: 208 registers 0.37 ns before the
+# mean at slow in the third pass), which costs hold cells on the paths they launch. Each such
+# gate gets buffers beside it ahead of its clock pin, one for every step it is early.
+proc gate_registers {gate} {
+    set names {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach it [$net getITerms] {
+            if {![$it isInputSignal]} continue
+            set inst [$it getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[$inst findITerm CLK] ne "NULL" && [dfs_is_flop $inst]} {
+                lappend names "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"
+            }
+        }
+    }
+    return $names
+}
+proc gate_lag {scene} {
+    set arrival {}
+    foreach {pin a} [dfs_register_arrivals $scene clk] { dict set arrival [get_full_name $pin] $a }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    set lag {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} continue
+        set values {}
+        foreach name [gate_registers $inst] { if {[dict exists $arrival $name]} { lappend values [dict get $arrival $name] } }
+        if {![llength $values]} continue
+        dict set lag [$inst getName] [list $inst [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+    }
+    return $lag
+}
+set delay_master [[ord::get_db] findMaster $::CTS_DELAY_BUF]
+set delayed 0
+sta::worst_slack_cmd max
+dict for {name entry} [gate_lag slow] {
+    lassign $entry gate early count
+    set steps [expr {int(round(($early - $::CTS_GATE_EARLY_KEEP) / $::CTS_DELAY_STEP))}]
+    if {$early <= $::CTS_GATE_EARLY_KEEP || $steps < 1} continue
+    lassign [$gate getLocation] gx gy
+    set clock_pin [$gate findITerm CLK]
+    for {set step 0} {$step < $steps} {incr step} {
+        set feed [$clock_pin getNet]
+        set buf [odb::dbInst_create $block $delay_master gate_delay_buffer_$delayed]
+        set out [odb::dbNet_create $block gate_delay_net_$delayed]
+        incr delayed
+        $out setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $out
+        [$buf findITerm A] connect $feed
+        [$buf findITerm X] connect $out
+        $buf setLocation $gx $gy
+        $buf setPlacementStatus PLACED
+    }
+    puts [format "%s: %d registers %.3f ns before the mean at slow, %d buffers ahead of its clock pin" $name $count $early $steps]
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {name entry} [gate_lag slow] {
+    lassign $entry gate early count
+    if {abs($early) > $::CTS_GATE_EARLY_KEEP} { puts [format "gate %s: registers %.3f ns from the mean at slow" $name [expr {-$early}]] }
+}
+
 # MACRO CLOCK NETS
 # Each macro gets a buffer beside its clock pins, outside the halo, driving all four, and a
 # feed buffer that moves to the tap, so that the long wire between them is neither on a tree
@@ -283,6 +313,39 @@ proc macro_arrival {inst scene} {
     }
     return [expr {$sum / [llength $::MACRO_CLOCK_PINS]}]
 }
+# Mean clock arrival of the registers that launch a macro's functional inputs, found back
+# through buffers; {} if none is found.
+proc launch_arrival {inst scene} {
+    set values {}
+    foreach it [$inst getITerms] {
+        set pin [[$it getMTerm] getName]
+        if {![$it isInputSignal] || [$it getNet] eq "NULL" || [string match *BIST* $pin] || $pin in $::MACRO_CLOCK_PINS} continue
+        set net [$it getNet]
+        for {set hops 0} {$hops < 4} {incr hops} {
+            set drv NULL
+            foreach d [$net getITerms] { if {[$d isOutputSignal]} { set drv $d; break } }
+            if {$drv eq "NULL"} break
+            set src [$drv getInst]
+            if {[$src findITerm CLK] ne "NULL" && [dfs_is_flop $src]} {
+                set a [dfs_clock_arrival [sta_pin $src CLK] $scene clk]
+                if {$a ne ""} { lappend values $a }
+                break
+            }
+            if {![string match sg13g2_buf_* [[$src getMaster] getName]]} break
+            set net [[$src findITerm A] getNet]
+        }
+    }
+    if {![llength $values]} { return {} }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+# The lead is counted from the earlier of the mean register arrival and the macro's own
+# launching registers, since those set its input hold (the log's write registers sit behind
+# a clock gate, about 0.15 ns before the mean at slow).
+proc lead_reference {inst scene mean} {
+    set launch [launch_arrival $inst $scene]
+    if {$launch eq ""} { return $mean }
+    return [expr {min($mean, $launch)}]
+}
 proc mean_register_arrival {scene} {
     set values [dict values [dfs_register_arrivals $scene clk]]
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -300,7 +363,6 @@ set kept {}
 for {set try 1} {$try <= $::CTS_MACRO_TRIES && [llength $open]} {incr try} {
     sta::worst_slack_cmd max
     set mean [mean_register_arrival slow]
-    set aim [expr {$mean - $::CTS_MACRO_LEAD}]
     set arrival {}
     foreach {net driver} $candidates {
         set a [dfs_clock_arrival [sta_pin [$driver getInst] X] slow clk]
@@ -308,6 +370,7 @@ for {set try 1} {$try <= $::CTS_MACRO_TRIES && [llength $open]} {incr try} {
     }
     foreach label $open {
         lassign [dict get $drivers $label] buf bx by
+        set aim [expr {[lead_reference [dict get $labelled $label] slow $mean] - $::CTS_MACRO_LEAD}]
         set best {}
         foreach {net driver a} $arrival {
             set miss [expr {abs($a + [dict get $through $label] - $aim)}]
@@ -333,9 +396,9 @@ for {set try 1} {$try <= $::CTS_MACRO_TRIES && [llength $open]} {incr try} {
         set m [macro_arrival $inst slow]
         lassign [dict get $tap $label] net driver far
         set a [dfs_clock_arrival [sta_pin [$driver getInst] X] slow clk]
-        set lead [expr {$mean - $m}]
-        puts [format "try %d: %s tapped on %s at %.3f ns, %.0f um away, macro clock %.3f ns, lead %.3f ns" \
-            $try $label [$net getName] $a $far $m $lead]
+        set lead [expr {[lead_reference $inst slow $mean] - $m}]
+        puts [format "try %d: %s tapped on %s at %.3f ns, %.0f um away, macro clock %.3f ns, lead %.3f ns (%.3f on the mean)" \
+            $try $label [$net getName] $a $far $m $lead [expr {$mean - $m}]]
         dict set through $label [expr {$m - $a}]
         set miss [expr {abs($lead - $::CTS_MACRO_LEAD)}]
         if {![dict exists $kept $label] || $miss < [lindex [dict get $kept $label] 0]} {
@@ -403,8 +466,10 @@ puts $f "\n==== before repair (slacks above zero shown as 0)\n[dfs_slack_table]"
 close $f
 puts [dfs_slack_table]
 
-repair_timing -setup -setup_margin $::RSZ_SETUP_MARGIN -repair_tns $::RSZ_TNS_PERCENT -verbose
-repair_timing -hold -hold_margin $::RSZ_HOLD_MARGIN -verbose
+repair_timing -setup -setup_margin $::RSZ_SETUP_MARGIN -repair_tns $::RSZ_TNS_PERCENT -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::RSZ_HOLD_MARGIN -skip_buffer_removal -verbose
+# the hold cells' loads back within their slew and capacitance limits
+repair_design -slew_margin $::RSZ_SLEW_MARGIN -cap_margin $::RSZ_CAP_MARGIN
 global_connect
 
 detailed_placement
@@ -433,11 +498,14 @@ foreach scene {slow fast} {
         [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
     set means($scene) $mean
 }
-puts $f [format "\n%-8s %-40s %10s %10s" macro tap "lead slow" "lead fast"]
+puts $f "\nlead: on the mean register arrival, and on the macro's launching registers"
+puts $f [format "%-8s %-40s %10s %10s %12s %12s" macro tap "lead slow" "lead fast" "launch slow" "launch fast"]
 foreach {label inst} $labelled {
     set net [[[lindex [dict get $drivers $label] 0] findITerm A] getNet]
-    puts $f [format "%-8s %-40s %10.3f %10.3f" $label [$net getName] \
-        [expr {$means(slow) - [macro_arrival $inst slow]}] [expr {$means(fast) - [macro_arrival $inst fast]}]]
+    set row [list $label [$net getName]]
+    foreach scene {slow fast} { lappend row [expr {$means($scene) - [macro_arrival $inst $scene]}] }
+    foreach scene {slow fast} { lappend row [expr {[lead_reference $inst $scene 1e9] - [macro_arrival $inst $scene]}] }
+    puts $f [format "%-8s %-40s %10.3f %10.3f %12.3f %12.3f" {*}$row]
 }
 set clock_bufs 0
 foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {

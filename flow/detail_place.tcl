@@ -6,13 +6,21 @@ dfs_set_rc
 set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER
 dfs_read_sdc func
 
-# a buffer at each port that switches (sign-off's electrical check), then slew, cap, fanout
+# PORT BUFFERS AND STATIC INPUTS
+# A buffer at each port that switches (sign-off's electrical check), then slew, cap, fanout.
+# Case analysis holds the static inputs in the functional mode, so buffer_ports and repair
+# would leave their nets alone, yet their slew, capacitance and fanout are still checked
+# (scan_en alone has over 7,000 loads). Both run with the case analysis lifted.
+unset_case_analysis [get_ports $::STATIC_INPUTS]
 buffer_ports
 repair_design
+dfs_read_sdc func
+
 
 # setup repair on placement parasitics, ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 50
+# buffer removal is left out of every repair, so that the port buffers stay
+repair_timing -setup -repair_tns 50 -skip_buffer_removal
 # new buffers take their supply pins from the global connections of the grid stage
 global_connect
 

@@ -26,7 +26,7 @@ close $f
 puts [dfs_slack_table]
 
 # REPAIR
-# Slew and capacitance first, then setup and hold. Nets that a repair changes are timed
+# Slew and capacitance first, then setup and hold, then slew and capacitance again. Nets that a repair changes are timed
 # without wires from here on, hence the setup margin. Port buffers stay. Only the cells that
 # the repair adds or resizes may move: every other cell is locked around legalisation.
 global_route -start_incremental
@@ -40,6 +40,10 @@ if {[sta::worst_slack_cmd max] < $::ECO_SETUP_MARGIN * 1e-9} {
 if {[sta::worst_slack_cmd min] < $::ECO_HOLD_MARGIN * 1e-9} {
     repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN -skip_buffer_removal -verbose
 }
+# Hold cells and setup resizing came after the slew and capacitance repair, and in the third
+# pass left drive-1 delay cells on long nets into the log's DIN pins (0.90 ns) and two search
+# registers over their capacitance limit (319 fF). Slew and capacitance are repaired again.
+repair_design -slew_margin $::ECO_SLEW_MARGIN -cap_margin $::ECO_CAP_MARGIN
 global_connect
 
 set locked {}

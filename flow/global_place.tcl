@@ -43,6 +43,49 @@ set args [list -density $density -pad_left 0 -pad_right 0]
 if {$::GPL_ROUTABILITY} { lappend args -routability_driven }
 if {$::GPL_TIMING_DRIVEN} { lappend args -timing_driven }
 global_placement {*}$args
+
+# SAMPLE FIFO AT THE NOTCH
+# sample_fifo holds every adc_clk register and takes the sample bus, so its cells are kept
+# in a band along the notch's west face, where the sample pins stand, clear of the inner
+# corner that the FFT and bin power logic need. The placer's regions count every fixed cell of
+# the core against the region in this version (GPL-0304 on a negative utilization), and the
+# legaliser pushed other cells out of an inclusive region to its edges (-2.7 ns on the bin
+# power paths), so no region is used: the cells are moved into the band keeping their order
+# and held there while the rest is placed again, and later legalisation moves them only a
+# little.
+set fifo {}
+foreach inst [$block getInsts] {
+    if {[string match $::FIFO_CELLS [$inst getName]]} { lappend fifo $inst }
+}
+if {![llength $fifo]} { dfs_fail "no cell matches $::FIFO_CELLS" }
+set xs {}
+set ys {}
+foreach inst $fifo {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set fx0 [tcl::mathfunc::min {*}$xs]
+set fx1 [expr {max([tcl::mathfunc::max {*}$xs], $fx0 + 1)}]
+set fy0 [tcl::mathfunc::min {*}$ys]
+set fy1 [expr {max([tcl::mathfunc::max {*}$ys], $fy0 + 1)}]
+dict with g {
+    set bx0 [expr {$x1 - [dfs_um $::FP_FIFO_BAND]}]
+    set bx1 [expr {$x1 - [dfs_um 10.0]}]
+    set by0 [expr {$ym + [dfs_um $::FP_FIFO_BAND]}]
+    set by1 [expr {$y2 - [dfs_um $::ROW_H]}]
+}
+puts [format "sample_fifo: %d cells placed over %.0f x %.0f um, moved into the band" [llength $fifo] \
+    [expr {($fx1 - $fx0) / 1000.0}] [expr {($fy1 - $fy0) / 1000.0}]]
+foreach inst $fifo {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$bx0 + int(double($x - $fx0) / ($fx1 - $fx0) * ($bx1 - $bx0))}] \
+        [expr {$by0 + int(double($y - $fy0) / ($fy1 - $fy0) * ($by1 - $by0))}]
+    $inst setPlacementStatus FIRM
+}
+global_placement {*}$args -skip_initial_place
+foreach inst $fifo { $inst setPlacementStatus PLACED }
+
 if {$::GPL_TIMING_DRIVEN} {
     estimate_parasitics -placement
     report_wns -max

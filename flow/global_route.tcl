@@ -43,8 +43,8 @@ if {$setup_ws < $::RSZ_GRT_SETUP_MARGIN * 1e-9 || $hold_ws < 0} {
     # No slew margin here (the tree stage kept one): in incremental mode every repeater
     # reroutes its nets at once, which took minutes a net with the margin.
     repair_design
-    repair_timing -setup -setup_margin $::RSZ_GRT_SETUP_MARGIN -repair_tns $::RSZ_TNS_PERCENT -verbose
-    repair_timing -hold -hold_margin $::RSZ_HOLD_MARGIN -verbose
+    repair_timing -setup -setup_margin $::RSZ_GRT_SETUP_MARGIN -repair_tns $::RSZ_TNS_PERCENT -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::RSZ_HOLD_MARGIN -skip_buffer_removal -verbose
     global_connect
     detailed_placement
     global_route -end_incremental -congestion_report_file [dfs_file reports/9_groute_overflow_repair.rpt]

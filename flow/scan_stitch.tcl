@@ -38,17 +38,43 @@ proc hilbert {n x y} {
     return $d
 }
 set N 1024
-proc curve_order {recs} {
-    set keyed {}
+proc curve_key {x y} {
     dict with ::g {
-        foreach r $recs {
-            lassign $r inst x y inv
-            set hx [expr {min($::N - 1, max(0, int(double($x - $x0) / ($x2 - $x0) * $::N)))}]
-            set hy [expr {min($::N - 1, max(0, int(double($y - $y0) / ($y2 - $y0) * $::N)))}]
-            lappend keyed [list [hilbert $::N $hx $hy] [$inst getName] $r]
-        }
+        set hx [expr {min($::N - 1, max(0, int(double($x - $x0) / ($x2 - $x0) * $::N)))}]
+        set hy [expr {min($::N - 1, max(0, int(double($y - $y0) / ($y2 - $y0) * $::N)))}]
     }
-    return [lmap k [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $k 2 }]
+    return [hilbert $::N $hx $hy]
+}
+# The clock gate that drives a register, or {} for one on the ungated tree.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach it [$net getITerms] {
+        if {[$it isOutputSignal] && [[[$it getInst] getMaster] getName] in $::CLOCK_GATE_MASTERS} { return [[$it getInst] getName] }
+    }
+    return {}
+}
+# Registers of one clock gate stay together, the groups in the curve order of their centres
+# and the registers of each in curve order: a chain that hops between gated branches meets
+# their clock skew on every hop (1,762 of 2,209 hold cells were on scan inputs before).
+proc curve_order {recs} {
+    set groups {}
+    foreach r $recs {
+        lassign $r inst x y inv
+        dict lappend groups [clock_gate $inst] [list [curve_key $x $y] [$inst getName] $r]
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sx 0
+        set sy 0
+        foreach m $members {
+            incr sx [lindex $m 2 1]
+            incr sy [lindex $m 2 2]
+        }
+        set n [llength $members]
+        set key [curve_key [expr {$sx / $n}] [expr {$sy / $n}]]
+        foreach m [lsort -integer -index 0 [lsort -index 1 $members]] { lappend keyed [list $key $gate $m] }
+    }
+    return [lmap k [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $k 2 2 }]
 }
 
 # SYNCHRONIZER TEST

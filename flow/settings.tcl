@@ -38,7 +38,7 @@ set ::SRAM_MASTERS [list $::BANK_MASTER $::LOG_MASTER]
 
 # FLOORPLAN (UM)
 # Core: a W x H box less its northeast quadrant (W/2 x H/2), W = ASPECT * H.
-dfs_setting FP_CORE_H      1880.0   ;# sized from the first placed cell area, see the specification's Floorplan
+dfs_setting FP_CORE_H      1853.0   ;# 53% of the routed L of the first full pass, see the specification's Floorplan
 dfs_setting FP_ASPECT      1.6
 dfs_setting FP_MARGIN      35.0     ;# core to die on every side (power ring inside it)
 dfs_setting FP_DIE_POLYGON 1        ;# 1: six-corner die; 0: box die with the notch blocked
@@ -48,6 +48,9 @@ dfs_setting FP_BANK_CHANNEL 250.0   ;# between the two bank rows (about)
 # Log pair: southwest corner, one above the other, pins facing.
 dfs_setting FP_LOG_CHANNEL  250.0
 dfs_setting FP_HALO         40.0    ;# placement keep-out around every macro
+# sample_fifo: a band along the notch's west face, where the sample pins are
+dfs_setting FP_FIFO_BAND    150.0
+set ::FIFO_CELLS {u_fifo.*}
 dfs_setting FP_MACRO_SNAP_X 0.48    ;# macro origins on the site grid (and so on the 5 nm grid)
 # Pins (signals): layers by edge orientation, pitch in tracks.
 set ::PIN_LAYER_H Metal3   ;# pins on vertical edges (west edge, west face of the notch)
@@ -98,6 +101,7 @@ dfs_setting PDN_M5_PITCH 30.0
 # layout, so the pre-tree figure at placement is ((0.53 * core - macros) / 1.15 + macros) / core
 # (50.0% on the first floorplan).
 dfs_setting UTIL_ROUTED_PLAN 0.53
+dfs_setting UTIL_ROUTED_BAND 0.005  ;# the routed figure is held to the plan within this
 dfs_setting UTIL_GROWTH      0.15
 dfs_setting UTIL_TOLERANCE   0.03   ;# allowed distance of the placed figure from the plan
 dfs_setting UTIL_MIN_CHECK   1      ;# 0 on a scratch design much smaller than the plan
@@ -134,15 +138,16 @@ dfs_setting CTS_CLUSTER_SIZE     8
 dfs_setting CTS_CLUSTER_DIAMETER 60.0    ;# um
 dfs_setting CTS_BUF_DISTANCE     300.0   ;# um
 set ::STATIC_INPUTS {scan_en test_mode mbist_en}   ;# under case analysis in func
-set ::RESET_NEAR_PORTS {rst_n}        ;# reset inputs whose synchronizers stand at the pin
-set ::RESET_SYNC_RE {reset\.stage_q}  ;# u_core_reset.stage_q, u_fifo.u_wr_reset.stage_q
 # Macro clocks: the four clock pins of a macro on one net, driven by a buffer beside the pins,
 # which a feed buffer at the tap drives; the tap is where the macro ends up this far ahead of
 # the mean register arrival at the slow corner.
 set ::MACRO_CLOCK_PINS {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set ::CTS_DELAY_BUF sg13g2_buf_8     ;# ahead of an early clock gate
+dfs_setting CTS_DELAY_STEP      0.09   ;# ns a buffer at slow, placement parasitics
+dfs_setting CTS_GATE_EARLY_KEEP 0.12   ;# ns; a gate's registers earlier than this get buffers
 set ::MACRO_CLOCK_BUF  sg13g2_buf_8
 set ::MACRO_FEED_BUF   sg13g2_buf_16
-dfs_setting CTS_SINK_SLEW 0.15         ;# ns, estimated at slow, on a leaf before it is moved or split
+dfs_setting CTS_SINK_SLEW 0.12         ;# ns, estimated at slow, on a leaf before it is moved or split (0.15 left 152 ps at typical once routed)
 dfs_setting CTS_MACRO_LEAD     0.65    ;# ns, aim
 dfs_setting CTS_MACRO_LEAD_MIN 0.5     ;# ns, accepted range
 dfs_setting CTS_MACRO_LEAD_MAX 0.8
