@@ -45,10 +45,10 @@ ci:
 
 # SIGN-OFF
 # The whole layout, then the command, then the own checks on the final netlist and layout,
-# then the hand-off views. The command's verdict is kept in its log, every own check runs
-# after an open or failing verdict, and the target fails unless all of them pass and the
-# verdict is SIGNOFF PASS.
-OWN_CHECKS := checks checks-bad check-own check-own-bad
+# then the hand-off views with the checks that read them back. The command's verdict is kept
+# in its log, every own check runs after an open or failing verdict, and the target fails
+# unless all of them pass and the verdict is SIGNOFF PASS.
+OWN_CHECKS := checks checks-bad check-own check-own-bad handoff handoff-lef-bad handoff-check-bad
 
 signoff: flow-layout
 	@mkdir -p build
@@ -59,7 +59,6 @@ signoff: flow-layout
 	  else failed=$$((failed + 1)); echo "FAIL $$target" >> build/own_checks.log; fi; \
 	done; \
 	cat build/own_checks.log; echo "own checks: $$passed passed, $$failed failed"; \
-	$(MAKE) --no-print-directory handoff; \
 	grep -q '^SIGNOFF PASS' build/signoff.log && test $$failed -eq 0
 
 clean: flow-clean

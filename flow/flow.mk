@@ -119,17 +119,23 @@ flow-clean:
 
 # HAND-OFF
 # Views for chip integration, from the final database of FLOW_BUILD (make flow-layout first).
-# Each timing view is written in a session of its own, with only its corner loaded.
+# Each timing view is written in a session of its own, with only its corner loaded. The
+# abstract and the timing models are then read back by their own checks.
 FLOW_HANDOFF    ?= $(FLOW_BUILD)/../handoff
 override FLOW_HANDOFF := $(abspath $(FLOW_HANDOFF))
 FLOW_HANDOFF_OR := $(FLOW_ENV) FLOW_HANDOFF=$(FLOW_HANDOFF) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
 FLOW_HANDOFF_IN := $(FLOW_ROOT)/flow/handoff.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb
 FLOW_HANDOFF_COPIES := $(addprefix $(FLOW_HANDOFF)/dfs_detector,.gds .v _slow.spef _fast.spef)
 FLOW_HANDOFF_VIEWS  := $(FLOW_HANDOFF_COPIES) $(addprefix $(FLOW_HANDOFF)/dfs_detector,.lef _slow.lib _fast.lib .sdc)
+FLOW_HANDOFF_BAD    := $(FLOW_BUILD)/handoff_bad
+FLOW_MODEL_CHECK    := $(FLOW_ROOT)/scripts/checks/check_models.tcl
+FLOW_LEF_CASES      := $(sort $(wildcard $(FLOW_ROOT)/tests/cases/handoff_bad_lef_*.tcl))
+FLOW_LIB_CASES      := $(sort $(wildcard $(FLOW_ROOT)/tests/cases/handoff_bad_lib_*.tcl))
 
-.PHONY: handoff handoff-copy handoff-lef handoff-slow handoff-fast handoff-lef-bad
+.PHONY: handoff handoff-copy handoff-abstract handoff-lef handoff-slow handoff-fast handoff-lef-bad \
+        handoff-figures handoff-check handoff-check-bad
 
-handoff: handoff-copy handoff-lef handoff-slow handoff-fast
+handoff: handoff-copy handoff-lef handoff-slow handoff-fast handoff-check
 	@ls -l $(FLOW_HANDOFF_VIEWS)
 
 handoff-copy: $(FLOW_HANDOFF_COPIES)
@@ -141,14 +147,17 @@ $(FLOW_HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The abstract is read back against the hand-off netlist and the floorplan's L.
-handoff-lef: $(FLOW_HANDOFF)/dfs_detector.v
+handoff-abstract:
 	@$(FLOW_RUN) handoff_abstract $(FLOW_STAMPS)/handoff_abstract.stamp $(FLOW_HANDOFF)/dfs_detector.lef \
 	  -- $(FLOW_HANDOFF_IN) \
 	  -- env DFS_HANDOFF_VIEW=abstract $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/flow/handoff.tcl
+
+# The abstract is read back against the final database, the hand-off netlist and the
+# interfaces and taps of the floorplan settings.
+handoff-lef: handoff-abstract $(FLOW_HANDOFF)/dfs_detector.v
 	@$(FLOW_RUN) check_abstract $(FLOW_STAMPS)/check_abstract.stamp $(FLOW_BUILD)/reports/check_abstract.txt \
-	  -- $(FLOW_ROOT)/scripts/flow/check_abstract.tcl $(FLOW_COMMON) $(FLOW_HANDOFF)/dfs_detector.lef \
-	     $(FLOW_HANDOFF)/dfs_detector.v \
+	  -- $(FLOW_ROOT)/scripts/flow/check_abstract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb \
+	     $(FLOW_HANDOFF)/dfs_detector.lef $(FLOW_HANDOFF)/dfs_detector.v \
 	  -- $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/scripts/flow/check_abstract.tcl
 	@cat $(FLOW_BUILD)/reports/check_abstract.txt
 
@@ -158,13 +167,20 @@ handoff-slow handoff-fast: handoff-%:
 	  -- $(FLOW_HANDOFF_IN) $(FLOW_BUILD)/final_$*.spef $(FLOW_SDC) \
 	  -- env DFS_HANDOFF_VIEW=$* $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/flow/handoff.tcl
 
-# Passes only if check_abstract fails on the tool's own abstract (bounding box, no OVERLAP)
-# and on the hand-off abstract without its VDD pin.
+# Passes only if check_abstract fails on every bad abstract: the tool's own abstract (bounding
+# box, no OVERLAP), the hand-off abstract without its VDD pin, and the hand-off abstract as
+# each handoff_bad_lef_*.tcl edits it.
 handoff-lef-bad: handoff-lef
-	@mkdir -p $(FLOW_BUILD)/handoff_bad
-	@sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(FLOW_HANDOFF)/dfs_detector.lef > $(FLOW_BUILD)/handoff_bad/no_vdd.lef
-	@for lef in $(FLOW_BUILD)/handoff_abstract_raw.lef $(FLOW_BUILD)/handoff_bad/no_vdd.lef; do \
-	  name=$(FLOW_BUILD)/handoff_bad/$$(basename $$lef .lef); \
+	@mkdir -p $(FLOW_HANDOFF_BAD)
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(FLOW_HANDOFF)/dfs_detector.lef > $(FLOW_HANDOFF_BAD)/no_vdd.lef
+	@for script in $(FLOW_LEF_CASES); do \
+	  env HANDOFF_BAD_IN=$(FLOW_HANDOFF)/dfs_detector.lef HANDOFF_BAD_OUT=$(FLOW_HANDOFF_BAD)/$$(basename $$script .tcl).lef \
+	    $(FLOW_HANDOFF_OR) $$script > $(FLOW_HANDOFF_BAD)/$$(basename $$script .tcl).make.log 2>&1 \
+	    || { tail -n 5 $(FLOW_HANDOFF_BAD)/$$(basename $$script .tcl).make.log; exit 1; }; \
+	done
+	@for lef in $(FLOW_BUILD)/handoff_abstract_raw.lef $(FLOW_HANDOFF_BAD)/no_vdd.lef \
+	    $(patsubst $(FLOW_ROOT)/tests/cases/%.tcl,$(FLOW_HANDOFF_BAD)/%.lef,$(FLOW_LEF_CASES)); do \
+	  name=$(FLOW_HANDOFF_BAD)/$$(basename $$lef .lef); \
 	  echo "== bad case $$(basename $$lef)"; \
 	  if env ABSTRACT_LEF=$$lef ABSTRACT_REPORT=$$name.txt \
 	       $(FLOW_HANDOFF_OR) $(FLOW_ROOT)/scripts/flow/check_abstract.tcl > $$name.log 2>&1; then \
@@ -173,4 +189,49 @@ handoff-lef-bad: handoff-lef
 	    grep -E '^MISS' $$name.log | sed 's/^/   /'; \
 	    echo "   caught (check_abstract exited non-zero)"; \
 	  fi; \
+	done
+
+# The block's own figures at the ports, one session a corner; about half a minute each.
+handoff-figures:
+	@for c in slow fast; do \
+	  $(FLOW_RUN) model_block_$$c $(FLOW_STAMPS)/model_block_$$c.stamp $(FLOW_BUILD)/reports/model_block_$$c.txt \
+	    -- $(FLOW_MODEL_CHECK) $(FLOW_COMMON) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_$$c.spef $(FLOW_SDC) \
+	    -- env MODEL_CORNER=$$c MODEL_SIDE=block $(FLOW_HANDOFF_OR) $(FLOW_MODEL_CHECK) || exit 1; \
+	done
+
+# Each corner's model is timed under the hand-off abstract, netlist and SDC and compared with
+# the block's figures; both corners are reported before the target fails.
+handoff-check: handoff-abstract handoff-slow handoff-fast handoff-figures $(FLOW_HANDOFF)/dfs_detector.v
+	@failed=0; \
+	for c in slow fast; do \
+	  env MODEL_CORNER=$$c MODEL_SIDE=model $(FLOW_HANDOFF_OR) $(FLOW_MODEL_CHECK) \
+	    > $(FLOW_BUILD)/reports/check_models_$$c.log 2>&1 || failed=1; \
+	  grep -E '^(MISS|PASS|ERROR|Error|check_models)' $(FLOW_BUILD)/reports/check_models_$$c.log; \
+	done; \
+	test $$failed -eq 0
+
+# Passes only if check_models fails on the model of each corner as every handoff_bad_lib_*.tcl
+# edits it, and misses there a group or an arc that the hand-off model of that corner does not
+# miss, so that a miss of the hand-off model cannot stand in for the bad case.
+handoff-check-bad: handoff-abstract handoff-slow handoff-fast handoff-figures $(FLOW_HANDOFF)/dfs_detector.v
+	@mkdir -p $(FLOW_HANDOFF_BAD)
+	@for c in slow fast; do \
+	  good=$(FLOW_HANDOFF_BAD)/models_$$c; \
+	  env MODEL_CORNER=$$c MODEL_SIDE=model MODEL_REPORT=$$good.txt \
+	    $(FLOW_HANDOFF_OR) $(FLOW_MODEL_CHECK) > $$good.log 2>&1; \
+	  grep -E '^MISS' $$good.log | cut -d: -f1 | sort -u > $$good.keys; \
+	  for script in $(FLOW_LIB_CASES); do \
+	    name=$(FLOW_HANDOFF_BAD)/$$(basename $$script .tcl)_$$c; \
+	    echo "== bad case $$(basename $$script .tcl), $$c corner"; \
+	    env HANDOFF_BAD_IN=$(FLOW_HANDOFF)/dfs_detector_$$c.lib HANDOFF_BAD_OUT=$$name.lib \
+	      $(FLOW_HANDOFF_OR) $$script > $$name.make.log 2>&1 || { tail -n 5 $$name.make.log; exit 1; }; \
+	    if env MODEL_CORNER=$$c MODEL_SIDE=model MODEL_LIB=$$name.lib MODEL_REPORT=$$name.txt \
+	         $(FLOW_HANDOFF_OR) $(FLOW_MODEL_CHECK) > $$name.log 2>&1; then \
+	      echo "   NOT caught: check_models passed"; exit 1; \
+	    fi; \
+	    grep -E '^MISS' $$name.log | cut -d: -f1 | sort -u | comm -13 $$good.keys - > $$name.keys; \
+	    if [ ! -s $$name.keys ]; then echo "   NOT caught: no miss beyond those of the hand-off model"; exit 1; fi; \
+	    grep -F -f $$name.keys $$name.log | sed 's/^/   /'; \
+	    echo "   caught (check_models exited non-zero)"; \
+	  done; \
 	done

@@ -105,14 +105,119 @@ if {$view eq "abstract"} {
         puts [format "%s %s worst slack %.3f ns at %s" $corner $side [expr {[$path slack] * 1e9}] [get_full_name [[$path vertex] pin]]]
     }
 
-    # VIEWS
-    set out [file join $::FLOW_HANDOFF ${::DESIGN_NAME}_$corner.lib]
-    write_timing_model -scene $corner -library_name ${::DESIGN_NAME}_$corner -cell_name $::DESIGN_NAME $out
-    puts "wrote $out"
+    # SDC
     if {$corner eq "slow"} {
         set sdc [file join $::FLOW_HANDOFF $::DESIGN_NAME.sdc]
         write_sdc -no_timestamp $sdc
         puts "wrote $sdc"
     }
+
+    # INPUT FIGURES
+    # write_timing_model sets the derates aside, so its setup and hold values are optimistic.
+    # Each input is timed here as the model defines those values, but with the derates in
+    # force: from a zero input delay, setup is the data arrival less the capture clock latency
+    # plus the library setup, and hold is the latency less the arrival plus the library hold,
+    # each the worst over the endpoints of a clock, by data edge.
+    # The SDC's port delays count from a reference pin, and only a delay on the same clock can
+    # replace one, so the launch clock is read from the tag of the port's worst path.
+    suppress_message STA 1010   ;# clk and adc_clk are asynchronous
+    set limit 100000
+    set figures {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        set worst [lindex [find_timing_paths -from $port -path_delay min_max -group_path_count 1] 0]
+        if {$worst eq ""} continue
+        set tag [[[$worst path] start_path] tag]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) [v^] } $tag -> launch]} {
+            dfs_fail "$name: no launch clock in the path tag '$tag'"
+        }
+        set_input_delay 0 -clock [get_clocks $launch] $port
+        foreach side {max min} {
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
+            foreach edge {rise fall} {
+                set ends [find_timing_paths -${edge}_from $port -rise_to [all_clocks] -path_delay $side \
+                    -group_path_count $limit -endpoint_path_count 1]
+                if {[llength $ends] >= $limit} { dfs_fail "$name: $limit or more $check endpoints" }
+                foreach end $ends {
+                    set clock [$end target_clk]
+                    if {$clock eq "NULL"} continue
+                    set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+                    set arrival [$end data_arrival_time]
+                    set latency [$end target_clk_delay]
+                    set value [expr {(($side eq "max" ? $arrival - $latency : $latency - $arrival) + [$end margin]) * 1e9}]
+                    set key [list $name $clock_port $check $edge]
+                    if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+                        dict set figures $key $value
+                    }
+                }
+            }
+        }
+    }
+    unsuppress_message STA 1010
+    puts "[dict size $figures] setup and hold figures timed at the inputs"
+
+    # LOADS
+    # write_timing_model counts the output loads of the SDC again in its load tables, so they
+    # are cleared here, and the SPEF is read again to take the change.
+    set_load 0 [all_outputs]
+    read_spef -corner $corner [dfs_file final_$corner.spef]
+
+    # TIMING MODEL
+    # The tool's own model stays in the build folder, and the hand-off model is written only
+    # once every table is adjusted.
+    set raw [dfs_file handoff_model_raw_$corner.lib]
+    write_timing_model -scene $corner -library_name ${::DESIGN_NAME}_$corner -cell_name $::DESIGN_NAME $raw
+    puts "wrote $raw"
+
+    # DERATED CONSTRAINTS
+    # Each setup and hold table of the model is raised by as much as the figure timed above for
+    # its input, clock and data edge exceeds it, and never lowered. The tables are scalar, so
+    # a constant offset moves the model onto the block's figure.
+    set f [open $raw]
+    set lines [split [read $f] \n]
+    close $f
+    set tables {}
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        regexp {^    pin\("([^"]+)"\) \{$} $line -> pin
+        if {[regexp {^\s+timing\(\) \{$} $line]} {
+            set related ""
+            set type ""
+        }
+        regexp {^\s+related_pin : "([^"]+)";$} $line -> related
+        regexp {^\s+timing_type : (\w+);$} $line -> type
+        if {![regexp {^\s+(rise|fall)_constraint\((\w+)\) \{$} $line -> edge template]} continue
+        if {$type ni {setup_rising hold_rising}} { dfs_fail "$raw: $pin has a $edge constraint of type '$type'" }
+        if {$template ne "scalar"} { dfs_fail "$raw: the $edge $type table of $pin is $template, not scalar" }
+        set key [list $pin $related [lindex [split $type _] 0] $edge]
+        if {[dict exists $tables $key]} { dfs_fail "$raw: two $edge $type tables of $pin to $related" }
+        dict set tables $key [expr {$i + 1}]
+    }
+
+    set table_lines [list [format "%-16s %-8s %-5s %-4s %10s %10s %10s" input clock check data "model ns" "block ns" "offset ns"]]
+    dict for {key value} $figures {
+        lassign $key pin related check edge
+        if {![dict exists $tables $key]} { dfs_fail "$raw: no $edge $check table of $pin to $related to adjust" }
+        set index [dict get $tables $key]
+        if {![regexp {^(\s*values\(")([^"]+)("\);)$} [lindex $lines $index] -> head model tail] || ![string is double -strict $model]} {
+            dfs_fail "$raw: unread values line '[lindex $lines $index]' in the $edge $check table of $pin"
+        }
+        set offset [expr {max(0.0, $value - $model)}]
+        if {$offset > 0} {
+            lset lines $index "$head[format %.5f [expr {ceil(($model + $offset) * 1e5) / 1e5}]]$tail"
+        }
+        lappend table_lines [format "%-16s %-8s %-5s %-4s %10.5f %10.5f %10.5f" {*}$key $model $value $offset]
+    }
+    dict for {key index} $tables {
+        lassign $key pin related check edge
+        if {![dict exists $figures $key]} { dfs_fail "$raw: the $edge $check table of $pin to $related was not timed in the block" }
+    }
+    set out [file join $::FLOW_HANDOFF ${::DESIGN_NAME}_$corner.lib]
+    set f [open $out w]
+    puts -nonewline $f [join $lines \n]
+    close $f
+    puts "wrote $out"
+    puts "$corner setup and hold offsets, [dict size $figures] tables"
+    foreach line $table_lines { puts $line }
 }
 dfs_end

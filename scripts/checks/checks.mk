@@ -106,6 +106,7 @@ endef
 CHECKS_CURRENTS  = $(foreach f,$(wildcard $(SIGNOFF_OUT)/ir/*.current.csv),--current $(notdir $(f:.current.csv=))=$(f))
 CHECKS_EM        = timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) $(CHECKS_DIR)/em.py --tech-lef $(CHECKS_TECH_LEF) --shapes $(CHECKS_BUILD)/em/shapes.tsv
 CHECKS_EM_BAD    := --current VDD=$(CHECKS_CASES)/em_bad_VDD.csv --current VSS=$(CHECKS_CASES)/em_bad_VSS.csv
+CHECKS_EM_BAD_UNPARSED := --current VDD=$(CHECKS_CASES)/em_bad_VDD.csv --current VSS=$(CHECKS_CASES)/em_bad_unparsed_VSS.csv
 CHECKS_SLEW_BAD  := $(CHECKS_CASES)/clock_slew_bad_root.tcl
 
 # $(call checks_slew,MODE,CORNER,PRELOAD,DIR)
@@ -120,7 +121,7 @@ check-own: check-em check-clock-width check-utilization check-clock-slew
 check-own-bad: check-em-bad check-clock-width-bad check-utilization-bad check-clock-slew-bad
 
 # ELECTROMIGRATION
-$(CHECKS_BUILD)/em/shapes.tsv: $(CHECKS_FINAL_DB) $(CHECKS_DIR)/em_shapes.tcl
+$(CHECKS_BUILD)/em/shapes.tsv: $(CHECKS_FINAL_DB) $(CHECKS_DIR)/em_shapes.tcl $(CHECKS_ROOT)/flow/settings.tcl
 	@mkdir -p $(dir $@)
 	@$(call checks_or,CHECKS_DB=$< CHECKS_SHAPES=$@,$(CHECKS_DIR)/em_shapes.tcl) > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; echo "supply shapes not written, log in $@.log"; exit 1; }
@@ -130,6 +131,20 @@ check-em: $(CHECKS_BUILD)/em/shapes.tsv
 
 check-em-bad: $(CHECKS_BUILD)/em/shapes.tsv
 	$(call checks_bad,$(CHECKS_BUILD)/em/em_bad.log,$(CHECKS_EM) $(CHECKS_EM_BAD),^FAIL: VDD strap Metal1 )
+	$(call checks_bad,$(CHECKS_BUILD)/em/em_bad_unparsed.log,$(CHECKS_EM) $(CHECKS_EM_BAD_UNPARSED),^ERROR: .*em_bad_unparsed_VSS.csv:3: unparsed line)
+
+# IR DROP MAPS
+# Pictures of the command's static drop per rail, from its voltage files and the die outline.
+DROP_MAP_DIR    ?= $(CHECKS_BUILD)/drop_map
+DROP_MAP_RAILS  ?= VDD VSS
+DROP_MAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_FINAL_DEF ?= $(CHECKS_DB_DIR)/final.def
+
+.PHONY: report-drop-map
+
+report-drop-map:
+	@timeout $(CHECKS_TIMEOUT) $(DROP_MAP_PYTHON) $(CHECKS_ROOT)/scripts/report/drop_map.py --def $(CHECKS_FINAL_DEF) \
+	  --out $(DROP_MAP_DIR) $(foreach r,$(DROP_MAP_RAILS),$(SIGNOFF_OUT)/ir/$(r).voltage.csv)
 
 # CLOCK WIRE WIDTH
 check-clock-width: $(CHECKS_FINAL_DB)
@@ -147,7 +162,9 @@ check-utilization: $(CHECKS_FINAL_DB)
 
 check-utilization-bad: $(CHECKS_FINAL_DB)
 	$(call checks_bad,$(CHECKS_BUILD)/utilization_bad.log,$(call checks_or,CHECKS_DB=$< \
-	  CHECKS_PRELOAD=$(CHECKS_CASES)/util_bad_extra_cells.tcl,$(CHECKS_DIR)/utilization.tcl),^UTILIZATION FAIL: )
+	  CHECKS_PRELOAD=$(CHECKS_CASES)/util_bad_extra_cells.tcl,$(CHECKS_DIR)/utilization.tcl),^UTILIZATION FAIL: .* above )
+	$(call checks_bad,$(CHECKS_BUILD)/utilization_bad_few.log,$(call checks_or,CHECKS_DB=$< \
+	  CHECKS_PRELOAD=$(CHECKS_CASES)/util_bad_fewer_cells.tcl,$(CHECKS_DIR)/utilization.tcl),^UTILIZATION FAIL: .* below )
 
 # CLOCK SLEW
 # One session for each mode and corner, so that no session holds two corners.
@@ -170,3 +187,47 @@ check-clock-slew-bad: $(CHECKS_FINAL_DB)
 	if [ -n "$$buffer" ] && grep -h "^FAIL: .* $$buffer/[^ ]*: slew .* over" $(CHECKS_BUILD)/clock_slew_bad/*.log | sed 's/^/   /' | grep .; \
 	then echo "   caught, logs in $(CHECKS_BUILD)/clock_slew_bad"; \
 	else echo "   every session failed, but none on the resized buffer '$$buffer'"; exit 1; fi
+
+# REPORTS
+# Clock tree quality on the final database, one session a corner, with the parasitics that
+# the report stage writes beside it. The text goes to REPORT_BUILD/reports.
+REPORT_BUILD     ?= $(CHECKS_DB_DIR)
+REPORT_DB        ?= $(CHECKS_FINAL_DB)
+REPORT_SPEF_slow ?= $(CHECKS_DB_DIR)/final_slow.spef
+REPORT_SPEF_fast ?= $(CHECKS_DB_DIR)/final_fast.spef
+REPORT_THREADS   ?= 4
+
+# $(call report_clock_tree,CORNER)
+report_clock_tree = env FLOW_ROOT=$(CHECKS_ROOT) FLOW_BUILD=$(REPORT_BUILD) FLOW_THREADS=$(REPORT_THREADS) \
+  CLOCK_TREE_CORNER=$(1) CLOCK_TREE_DB=$(REPORT_DB) CLOCK_TREE_SPEF=$(REPORT_SPEF_$(1)) \
+  timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -threads $(REPORT_THREADS) -exit $(CHECKS_ROOT)/scripts/report/clock_tree.tcl
+
+.PHONY: report-clock-tree
+
+report-clock-tree: $(REPORT_DB)
+	@mkdir -p $(REPORT_BUILD)/reports
+	@failed=0; \
+	$(foreach c,$(CHECKS_CORNERS),\
+	  $(call checks_log,$(REPORT_BUILD)/reports/clock_tree_$(c).log,$(call report_clock_tree,$(c))) || failed=1;) \
+	test $$failed -eq 0
+
+# Integration figures for the notes, one session a corner, from the final database with its
+# parasitics, the hand-off abstract and the sign-off command's IR output. REPORT_RUN names the
+# run in the report's title.
+REPORT_RUN ?=
+REPORT_LEF ?= $(abspath $(CHECKS_DB_DIR)/../handoff/dfs_detector.lef)
+
+# $(call report_integration,CORNER)
+report_integration = env FLOW_ROOT=$(CHECKS_ROOT) FLOW_BUILD=$(REPORT_BUILD) FLOW_THREADS=$(REPORT_THREADS) \
+  INTEGRATION_CORNER=$(1) INTEGRATION_RUN='$(REPORT_RUN)' INTEGRATION_DB=$(REPORT_DB) INTEGRATION_SPEF=$(REPORT_SPEF_$(1)) \
+  INTEGRATION_LEF=$(REPORT_LEF) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+  timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -threads $(REPORT_THREADS) -exit $(CHECKS_ROOT)/scripts/report/integration.tcl
+
+.PHONY: report-integration
+
+report-integration: $(REPORT_DB)
+	@mkdir -p $(REPORT_BUILD)/reports
+	@failed=0; \
+	$(foreach c,$(CHECKS_CORNERS),\
+	  $(call checks_log,$(REPORT_BUILD)/reports/integration_$(c).log,$(call report_integration,$(c))) || failed=1;) \
+	test $$failed -eq 0

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_db $::env(CHECKS_DB)
 
 set block [ord::get_db_block]
@@ -6,7 +7,41 @@ set f [open $::env(CHECKS_SHAPES).tmp w]
 puts $f "dbu\t$dbu"
 proc box {b} { return "[$b xMin]\t[$b yMin]\t[$b xMax]\t[$b yMax]" }
 
+# INNER CORNER AND DENSE BAND
+# The core polygon follows the rows, so it has a point at every row and repeats its first
+# point at the end; only real corners are kept.
+set points {}
+set polygon [[$block getCoreAreaPolygon] getPoints]
+for {set i 0} {$i < [$polygon size]} {incr i} {
+    set p [list [[$polygon get $i] x] [[$polygon get $i] y]]
+    if {$p ne [lindex $points end] && $p ne [lindex $points 0]} { lappend points $p }
+}
+set count [llength $points]
+set corners {}
+for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points [expr {($i + $count - 1) % $count}]] ax ay
+    lassign [lindex $points $i] px py
+    lassign [lindex $points [expr {($i + 1) % $count}]] bx by
+    set turn [expr {double($px - $ax) * ($by - $py) - double($py - $ay) * ($bx - $px)}]
+    if {$turn != 0} { lappend corners [list $px $py $turn] }
+}
+set twice 0.0
+for {set i 0} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners $i] ax ay
+    lassign [lindex $corners [expr {($i + 1) % [llength $corners]}]] bx by
+    set twice [expr {$twice + double($ax) * $by - double($bx) * $ay}]
+}
+set inner [lmap c $corners { if {[lindex $c 2] * $twice < 0} { set c } else continue }]
+if {[llength $corners] != 6 || [llength $inner] != 1} {
+    error "core polygon has [llength $corners] corners and [llength $inner] inner ones, not an L"
+}
+puts $f "corner\t[lindex $inner 0 0]\t[lindex $inner 0 1]"
+puts $f "band\t$::PDN_DENSE_BAND"
+puts $f "grid\t[join $::SUPPLY_LAYERS { }]"
+
 # SUPPLY NETS
+set kinds {stripe strap followpin rail}
+set strap [expr {round(max($::PDN_STRAP_W, $::PDN_M5_W) * $dbu)}]   ;# wider stripes are tap trunks and pads
 set nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { lappend nets $net }
@@ -17,11 +52,14 @@ foreach net $nets {
     set name [$net getName]
     puts $f "net\t$name"
 
-    # Wires, and vias with their cuts and the metal around them
+    # Wires by shape type, and vias with their cuts and the metal around them
     foreach swire [$net getSWires] {
         foreach b [$swire getWires] {
             if {![$b isVia]} {
-                puts $f "shape\t$name\t[[$b getTechLayer] getName]\t[box $b]"
+                set kind [string tolower [$b getWireShapeType]]
+                if {[dict exists $kinds $kind]} { set kind [dict get $kinds $kind] }
+                if {$kind eq "strap" && min([$b getDX], [$b getDY]) > $strap} { set kind tap }
+                puts $f "shape\t$name\t[[$b getTechLayer] getName]\t[box $b]\t$kind"
                 continue
             }
             set via [$b getTechVia]
@@ -36,7 +74,7 @@ foreach net $nets {
                     incr cuts
                     set cut_layer [$layer getName]
                 } else {
-                    puts $f "shape\t$name\t[$layer getName]\t$shape"
+                    puts $f "shape\t$name\t[$layer getName]\t$shape\tvia"
                 }
             }
             if {!$cuts} { error "via [$via getName] of $name has no cuts" }
@@ -47,7 +85,7 @@ foreach net $nets {
     # Block pins
     foreach bt [$net getBTerms] {
         foreach bp [$bt getBPins] {
-            foreach b [$bp getBoxes] { puts $f "shape\t$name\t[[$b getTechLayer] getName]\t[box $b]" }
+            foreach b [$bp getBoxes] { puts $f "shape\t$name\t[[$b getTechLayer] getName]\t[box $b]\tpin" }
         }
     }
 }

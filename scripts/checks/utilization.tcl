@@ -10,7 +10,8 @@ if {[info exists ::env(CHECKS_PRELOAD)] && $::env(CHECKS_PRELOAD) ne ""} {
 
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set limit_pct 53.0
+set low_pct  [expr {100.0 * ($::UTIL_ROUTED_PLAN - $::UTIL_ROUTED_BAND)}]
+set high_pct [expr {100.0 * ($::UTIL_ROUTED_PLAN + $::UTIL_ROUTED_BAND)}]
 
 # L CORE
 set points [[$block getCoreAreaPolygon] getPoints]
@@ -68,9 +69,13 @@ puts [format "standard cells %d, %.0f um2" $cells $cell_um2]
 puts [format "macros %d, %.0f um2" $macros $macro_um2]
 puts [format "L core %.0f um2" $core_um2]
 puts "left out: $left_out"
-puts [format "utilization %.2f%% (limit %.1f%%)" $util_pct $limit_pct]
-if {$util_pct > $limit_pct} {
-    puts [format "UTILIZATION FAIL: %.2f%% above %.1f%%" $util_pct $limit_pct]
+puts [format "utilization %.2f%% (held to %.1f%% to %.1f%%)" $util_pct $low_pct $high_pct]
+if {$util_pct > $high_pct} {
+    puts [format "UTILIZATION FAIL: %.2f%% above %.1f%%" $util_pct $high_pct]
+    exit 1
+}
+if {$util_pct < $low_pct} {
+    puts [format "UTILIZATION FAIL: %.2f%% below %.1f%%, the outline is too large for the logic" $util_pct $low_pct]
     exit 1
 }
 puts "UTILIZATION PASS"
