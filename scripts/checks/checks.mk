@@ -211,7 +211,7 @@ report-clock-tree: $(REPORT_DB)
 	  $(call checks_log,$(REPORT_BUILD)/reports/clock_tree_$(c).log,$(call report_clock_tree,$(c))) || failed=1;) \
 	test $$failed -eq 0
 
-# Integration figures for the notes, one session a corner, from the final database with its
+# Integration figures for the notes, one OpenROAD run a corner, from the final database with its
 # parasitics, the hand-off abstract and the sign-off command's IR output. REPORT_RUN names the
 # run in the report's title.
 REPORT_RUN ?=
