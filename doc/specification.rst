@@ -566,7 +566,8 @@ utilization                 51.5%
 =========================== ==============
 
 At 53% the same cells and macros need an L core of 4,130,000 um2, that is
-H = 1.853 mm and W = 2.965 mm. That outline is taken for the next full pass.
-The present layout keeps H = 1.88 mm until it has been routed at the smaller
-size.
+H = 1.853 mm and W = 2.965 mm, the outline of the Floorplan section. Routed on
+it (run fourth-pass), the block has 1,151,886 um2 of cells, since scan chains
+that keep each clock gate's registers together took 1,461 hold cells away, and
+utilization is 52.49%. The L for 53% of that area has H of about 1.843 mm.
 

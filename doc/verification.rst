@@ -117,10 +117,11 @@ Own netlist and layout checks
 the latest database (the placed one until a routed one exists), with a 100 ps
 Q delay on every flop, since the kit's models lose bits behind a clock tree
 without it. ``make check-own`` runs four layout checks on the final database
-and on the sign-off command's output. ``make checks-bad`` and
-``make check-own-bad`` show each of them failing on a bad input from
+and on the sign-off command's output, and ``make handoff`` reads the hand-off
+views back. ``make checks-bad``, ``make check-own-bad``, ``make handoff-lef-bad``
+and ``make handoff-check-bad`` show each of them failing on a bad input from
 ``tests/cases``. ``make signoff`` runs all of them after the command. Results
-are from run third-pass.
+are from run fourth-pass.
 
 .. list-table::
    :header-rows: 1
@@ -135,29 +136,46 @@ are from run third-pass.
        inputs are caught
    * - ``check-mbist``
      - runs MBIST and reads ``MBIST_STATUS``
-     - pass, done after 18,438 cycles with no fail; a stuck bit in bank 5 or in
-       log word 1 sets its bit
+     - pass, no fail; a stuck bit in bank 5 or in log word 1 sets its bit
    * - ``check-xprop``
      - four-state reset, then idle traffic and register reads
      - pass, reg_ack, irq, mbist_done and mbist_fail never unknown; an unreset
        fail flop is caught
    * - ``check-em``
      - each supply segment and via array of the command's current files at
-       1.25 times the current, against 70% of half the LEF DC limit
-     - pass, worst 0.719 of the limit on a VDD Metal1 rail, worst via array
-       TopVia2 at a south tap 0.216, worst net VDD
+       1.25 times the current, against 70% of half the LEF DC limit; the worst
+       strap of each grid layer, rail, via array of each cut layer and net, with
+       its position and whether it lies in the dense band at the inner corner
+     - pass, worst 0.907 of the limit on a VSS Metal1 rail at (1756.48, 461.16),
+       in the dense band; an over-limit rail and an unreadable line are caught
    * - ``check-clock-width``
      - every clock net whose loads are all clock buffers carries the rule and
        is routed at twice the layer width or more, away from pin tapers
-     - pass, 639 such nets, all at double width
+     - pass
    * - ``check-utilization``
-     - (standard cells + macros) / L core on the routed layout, at most 53%
-     - pass, 51.48%
+     - (standard cells + macros) / L core on the routed layout, held to 53%
+       within 0.5 points
+     - fail, 52.49%; extra and missing cells are caught
    * - ``check-clock-slew``
      - slew at every clock-tree pin against the SDC's clock-path limit, one
        session for each mode and corner
-     - fail, 0.233 ns at slow behind the clock gate of radar type 3's
-       thresholds, and 274 open clock nets without parasitics
+     - fail, 1.05 ns at slow behind one clock gate whose subtree root was moved
+       away from it, 0.31 ns in one gated subtree
+   * - ``handoff-lef``
+     - the abstract's outline, OVERLAP and obstructions on the L, the free notch,
+       pins on their faces and layers, five TopMetal2 taps a rail
+     - pass; the tool's own abstract, a missing VDD pin, a missing tap, an
+       obstruction over the notch and a pin on the wrong face are caught
+   * - ``handoff-check``
+     - times each corner's Liberty model under the abstract, netlist and SDC
+       and compares input setup and hold and output delay with the block's
+       own figures, within 20 ps or 2%
+     - pass at slow and fast, every group within 1 ps; a missing arc and
+       scaled output tables are caught
+
+The clock-tree report (``make report-clock-tree``) and the drop maps
+(``make report-drop-map``) are reports, not checks, and fail only when an input
+is missing.
 
 Choices in the EM check, written down because they decide its figure:
 
@@ -166,6 +184,6 @@ Choices in the EM check, written down because they decide its figure:
   errs low.
 * Segments that lie wholly inside a cell's or a macro's own pins are counted
   but not judged, since they are the kit's cell layout and not the grid
-  (worst 0.662 of the limit in run third-pass).
+  (worst 1.041 of the limit in run fourth-pass, on a VDD cell pin at (474.94, 782.95)).
 * Via current is summed over each via array and divided by its cuts, against
   the kit's limit for one cut.

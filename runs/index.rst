@@ -98,3 +98,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - routing and LVS pass; deck not run
      - see record
      - ``eco_preroute.rst``
+   * - fourth-pass
+     - 829e584 (53% outline)
+     - GDS, sign-off without the extra DRC rules, own checks, views
+     - +0.189
+     - 0.00
+     - +0.088
+     - 0
+     - main deck 0 markers
+     - 1,151,886
+     - ``fourth_pass.rst``

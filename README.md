@@ -21,15 +21,17 @@ left for the ADC.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run once from a clean
-checkout (run third-pass, layout of commit 0ae52ac, sign-off at commit 2967b43).
-Its misses stand in `signoff/pending` with their figures and causes, and the run
-is recorded in `runs/third_pass.rst`. The worst of them is that the ECO stage's
-second detailed route left 275 clock nets with a non-default rule open, so LVS,
-routing and parasitics fail on that layout and its timing figures rest on those
-nets without wires. The ECO stage has since been rewritten to repair before the
-one detailed route that is kept (see the record); that flow has not yet been
-through sign-off.
+The design is **not signed off**. The latest layout is run fourth-pass (flow of
+commit 829e584 on the 53% outline), checked by the sign-off command with every
+check, but with the kit's extra DRC rules left out (a development
+configuration, so that a run takes 20 minutes; the project's configuration runs
+them). It passes routing, DRC of the main deck, LVS, parasitics and setup and
+hold in every mode and corner. Its misses stand in `signoff/pending`: two
+search registers at 313 fF against 300 fF, 17 clock pins at up to 159 ps at
+typical against 150 ps, the own clock-path slew and utilization checks, and
+`runs/signoff.csv`, which is to be written from the layout that passes. The
+record is `runs/fourth_pass.rst`. No `make signoff` from a clean checkout has
+run on this flow yet; the last one was run third-pass.
 
 RTL freeze is declared: the RTL stands as at commit 539bf54, and a later change
 needs a reason from a report, a review or a failing test (specification, RTL
@@ -37,30 +39,35 @@ freeze). There is one level only, so no flat timing across levels is needed.
 
 ## Targets and measured results
 
-Sign-off figures are from run third-pass unless another run is named.
+Figures are from run fourth-pass (flow of commit 829e584) unless another run is
+named.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.075 ns (sign-off), but 275 clock nets had no parasitics; slack passes in every mode and corner with the ECO before the route | third-pass, 0ae52ac; eco-preroute, c84f95c |
-| hold at slow and fast, 50 ps uncertainty | -0.062 ns at fast, one endpoint (a scan input in the register block); met with the ECO before the route | third-pass, 0ae52ac; eco-preroute, c84f95c |
-| ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings and constrained pass | third-pass, 0ae52ac |
-| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | 8 chains shift exactly on the final netlist (own check) | third-pass, 0ae52ac |
-| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns | sdc and constrained pass in every mode | third-pass, 0ae52ac |
-| modes func, shift, mbist | timed in all three at slow, typical and fast | third-pass, 0ae52ac |
-| routing, antennas, placement, grid, macros, LVS | placement, grid, macros and antenna pass; routing and LVS fail on the 275 open clock nets; both pass with the ECO before the route | third-pass, 0ae52ac; eco-preroute, c84f95c |
-| DRC (kit deck, no waiver) | 7 spacing and 503 minimum-area markers, all on the open clock nets; TM2.bR of the earlier passes gone | third-pass, 0ae52ac |
-| utilization 53% of the routed L | 51.48% (own script: cells 1,179,754 um2, macros 1,009,153 um2, L core 4,251,754 um2) | third-pass, 0ae52ac |
-| signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes | third-pass, 0ae52ac |
-| static IR drop 1.6% per rail at the peak workload | 0.35% (VDD) and 0.38% (VSS), 4.6 mV worst | third-pass, 0ae52ac |
-| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.719 of the limit (VDD Metal1 rail); worst via TopVia2 at a south tap 0.216; worst net VDD (own script) | third-pass, 0ae52ac |
-| clock nets above the leaf buffers at double width | all 639 such nets carry the rule and are at double width away from pin tapers (own script) | third-pass, 0ae52ac |
-| clock-path slew 0.2 ns (SDC) at every corner and mode | 0.233 ns at slow behind one register-block clock gate, and the 275 open nets unmeasured (own script); typical clock pins 150.5 ps against sign-off's 150 | third-pass, 0ae52ac |
-| no dropped samples at 40 MS/s | 0 dropped in the workload run | third-pass, 0ae52ac |
-| pulse update within 96 cycles | 43 cycles (longest over the runs) | third-pass, 0ae52ac |
-| bench, coverage, mutants | 11 of 11 runs pass; coverage lines 98.9%, branches 96.8%; mutants pass | third-pass, 0ae52ac |
-| about 32,000 placed cells, TAPS 3 to 6 | 74,198 cells routed with TAPS = 3 (nearest the plan); size check passes against the ceiling | third-pass, 0ae52ac; taps-synth |
-| scan shift and MBIST on the final netlist | pass: 8 chains shift exactly, MBIST done in 18,438 cycles with no fail, stuck bits caught; four-state reset check passes | third-pass, 0ae52ac |
-| power at the peak workload | 68.7 mW (plan estimate 35 mW) | third-pass, 0ae52ac |
+| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.189 ns, every mode and corner passes | fourth-pass, 829e584 |
+| hold at slow and fast, 50 ps uncertainty | +0.088 ns at fast (a BIST input of the log); no scan input misses | fourth-pass, 829e584 |
+| ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings, constrained and exceptions pass; the resets are timed by the maximum delay alone | fourth-pass, 829e584 |
+| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | 8 chains shift exactly on the final netlist (own check) | fourth-pass, 829e584 |
+| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns | sdc and constrained pass in every mode | fourth-pass, 829e584 |
+| modes func, shift, mbist | timed in all three at slow, typical and fast | fourth-pass, 829e584 |
+| die box at most 5,870,000 um2 | 5,848,200 um2 (3033.6 x 1927.8 um), goal passes | fourth-pass, 829e584 |
+| routing, antennas, placement, grid, macros, LVS | all pass; 0 opens of 72,643 nets | fourth-pass, 829e584 |
+| DRC (kit deck, no waiver) | main deck, 590 rules: no marker; the extra rules were not run on this layout | fourth-pass, 829e584 |
+| utilization 53% of the routed L (held to 52.5 to 53.5%) | 52.49%, fail (cells 1,151,886 um2, macros 1,009,153 um2, L core 4,116,774 um2) | fourth-pass, 829e584 |
+| signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes | fourth-pass, 829e584 |
+| static IR drop 1.6% per rail at the peak workload | 0.355% (VDD), 0.399% (VSS), 4.78 mV worst | fourth-pass, 829e584 |
+| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.907 of the limit, a VSS Metal1 rail at (1756.48, 461.16) in the dense band; worst via and strap per layer in the record (own script) | fourth-pass, 829e584 |
+| clock nets above the leaf buffers at double width | all such nets at double width (own script) | fourth-pass, 829e584 |
+| clock-pin slew 150 ps at typical (sign-off) | 159.09 ps, 17 of 7,254 pins over, fail | fourth-pass, 829e584 |
+| clock-path slew 0.2 ns (SDC) at every corner and mode | 1.05 ns behind one clock gate, 0.31 ns in one gated subtree, fail (own script) | fourth-pass, 829e584 |
+| pin capacitance and slew within Liberty and SDC limits | slew passes (DIN pins of the log too); 2 pins at 313 and 308 fF against 300 fF | fourth-pass, 829e584 |
+| no dropped samples at 40 MS/s | 0 dropped in the workload run | fourth-pass, 829e584 |
+| pulse update within 96 cycles | passes (goal) | fourth-pass, 829e584 |
+| bench, coverage, mutants | bench, coverage and mutants pass; the log's MBIST hold-off mutant is now caught | fourth-pass, 829e584 |
+| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 72,377 cells routed; size check passes | fourth-pass, 829e584 |
+| scan shift and MBIST on the final netlist | pass: 8 chains shift exactly, MBIST passes with no fail, stuck bits caught; four-state reset passes | fourth-pass, 829e584 |
+| hand-off views read back | abstract and timing models pass at slow and fast (every group within 1 ps of the block), bad inputs caught | fourth-pass, 829e584 |
+| power at the peak workload | 69.6 mW (plan estimate 35 mW, third pass 68.7 mW) | fourth-pass, 829e584 |
 
 ## Repository
 
@@ -93,7 +100,8 @@ its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts in
 | `make flow` | the flow through placement and its checks |
 | `make flow-layout` | the whole layout to GDS and its report |
 | `make checks`, `make check-own` | the own netlist checks (scan shift, MBIST, four-state reset) and layout checks (EM, clock-net width, utilization of the L, clock-path slew); `checks-bad` and `check-own-bad` show each failing on its bad input |
-| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlist, SPEF, SDC) in `build/handoff` |
+| `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlist, SPEF, SDC) in `build/handoff`, read back by their own checks; `handoff-lef-bad` and `handoff-check-bad` show those failing |
+| `make report-clock-tree`, `report-drop-map`, `report-integration` | clock insertion and spread by branch, drop maps per rail, the figures of the integration notes |
 | `make signoff` | the whole layout from a clean checkout, the sign-off command, the own checks and the hand-off views; it fails unless the verdict is SIGNOFF PASS and every own check passes |
 | `make cases` | regenerates `tests/cases` from the model |
 
