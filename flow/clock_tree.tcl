@@ -70,6 +70,26 @@ foreach inst [$block getInsts] {
 }
 puts "$gated gated subtree roots moved beside their gates"
 detailed_placement
+# A root that the legaliser could not keep beside its gate (one was put 310 um away, below a
+# log macro, in run fourth-pass) takes the gate with it instead, since the gate is small.
+set far_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] gx gy
+    foreach it [$net getITerms] {
+        if {![$it isInputSignal] || ![string match sg13g2_buf_* [[[$it getInst] getMaster] getName]]} continue
+        lassign [[$it getInst] getLocation] bx by
+        if {(abs($bx - $gx) + abs($by - $gy)) / double($dbu) > $::CTS_GATE_ROOT_DISTANCE} {
+            $inst setLocation $bx $by
+            incr far_gates
+            break
+        }
+    }
+}
+puts "$far_gates clock gates moved to their subtree roots"
+detailed_placement
 repair_clock_nets
 
 # SPLITS
@@ -134,11 +154,14 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
     }
 }
 
-# SLOW LEAVES
+# SLOW AND WIDE LEAVES
 # Sign-off holds the clock pins to 150 ps of slew at the typical corner, and the constraints
 # to 0.2 ns at every corner. The tree builder can leave a leaf buffer a few hundred microns
 # from its sinks where a macro stands at their centre. A slow leaf first has its buffer moved
-# to the centre of its sinks; a leaf still slow after that is split in two.
+# to the centre of its sinks; a leaf still slow after that is split in two. A leaf whose
+# sinks lie on both sides of a macro has its buffer legalized to one side, which read 0.16 ns
+# at typical once routed although its estimate was fast, so a leaf wider than CTS_LEAF_SPAN
+# (half perimeter of its sinks) is split at once.
 proc sink_centre {net} {
     set sx 0
     set sy 0
@@ -152,6 +175,15 @@ proc sink_centre {net} {
     }
     return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
+# A buffer that a clock gate drives stays beside the gate (see above): its slow net is split.
+proc gate_fed {inst} {
+    set in [$inst findITerm A]
+    if {$in eq "NULL" || [$in getNet] eq "NULL"} { return 0 }
+    foreach it [[$in getNet] getITerms] {
+        if {[$it isOutputSignal] && [[[$it getInst] getMaster] getName] in $::CLOCK_GATE_MASTERS} { return 1 }
+    }
+    return 0
+}
 estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_cmd max
@@ -161,18 +193,27 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$driver eq "NULL" || [load_count $net] < 2} continue
             set worst 0.0
             set leaf 0
+            set xs {}
+            set ys {}
             foreach it [$net getITerms] {
                 if {![$it isInputSignal]} continue
                 if {![string match sg13g2_buf_* [[[$it getInst] getMaster] getName]]} { set leaf 1 }
                 set slew [get_property [sta_pin [$it getInst] [[$it getMTerm] getName]] slew_max]
                 set worst [expr {max($worst, $slew)}]
+                lassign [$it getAvgXY] ok x y
+                lappend xs $x
+                lappend ys $y
             }
-            if {$leaf && $worst > $::CTS_SINK_SLEW} { lappend slow $net $driver $worst }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            if {$leaf && ($worst > $::CTS_SINK_SLEW || $span > $::CTS_LEAF_SPAN)} { lappend slow $net $driver $worst $span }
         }
     }
-    foreach {net driver worst} $slow {
+    foreach {net driver worst span} $slow {
         set inst [$driver getInst]
-        if {$round == 1 && [[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} {
+        if {$span > $::CTS_LEAF_SPAN} {
+            puts [format "round %d: %s spans %.0f um, split in two" $round [$net getName] $span]
+            split_loads $net 2
+        } elseif {$round == 1 && [[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS && ![gate_fed $inst]} {
             puts [format "round %d: %s at %.3f ns, its buffer moved to its sinks" $round [$net getName] $worst]
             $inst setLocation {*}[sink_centre $net]
         } else {
