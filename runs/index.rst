@@ -108,3 +108,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck 0 markers
      - 1,151,886
      - ``fourth_pass.rst``
+   * - clock-leaves
+     - 7a7088d less its last tree step (fourth-pass from the tree)
+     - GDS, sign-off without the extra DRC rules, own layout checks
+     - +0.178
+     - 0.00
+     - +0.046
+     - 0
+     - main deck 0 markers
+     - 1,206,518
+     - ``clock_leaves.rst``
