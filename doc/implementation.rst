@@ -67,8 +67,9 @@ Stages
   root buffer of each tree is moved beside its clock pin, and every buffer that
   a clock gate drives beside the gate, so that neither the port's driver nor a
   drive-1 gate sees a long wire. The long nets that the moved buffers then drive
-  are buffered again. Clock nets over the fanout limit or with slow leaves are
-  split by position. A clock gate whose registers arrive more than 0.12 ns before
+  are buffered again, and a gate whose root the legalizer put far away moves to
+  the root. Clock nets over the fanout limit, slow leaves and leaves whose sinks
+  span more than 150 um are split by position. A clock gate whose registers arrive more than 0.12 ns before
   the mean at the slow corner gets buffers ahead of its clock pin. Each macro
   gets its own clock net, driven by a buffer beside its pins and tapped on the
   tree where it lands 0.5 to 0.8 ns ahead of the earlier of the mean register
