@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/checks/checks.mk
 
-.PHONY: all cases model-check bench bench-mutants early ci signoff clean
+.PHONY: all cases model-check bench bench-mutants early ci signoff drc-extra clean
 
 all: flow
 
@@ -60,6 +60,13 @@ signoff: flow-layout
 	done; \
 	cat build/own_checks.log; echo "own checks: $$passed passed, $$failed failed"; \
 	grep -q '^SIGNOFF PASS' build/signoff.log && test $$failed -eq 0
+
+# The kit's extra DRC rules, which the configuration leaves out: the same configuration with
+# them in, written to build/, on the same GDS.
+drc-extra: flow-layout
+	@mkdir -p build
+	sed '/^\[decks\]/,/^extra_rules/d' $(CONFIG) > build/dfs_detector_drc.toml
+	$(SIGNOFF) run build/dfs_detector_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
 
 clean: flow-clean
 	rm -rf build/signoff

@@ -26,6 +26,92 @@ foreach {label inst} $labelled {
     foreach pin $::MACRO_CLOCK_PINS { [$inst findITerm $pin] disconnect }
 }
 
+# CLOCK GATES ACROSS A MACRO
+# A gate whose registers lie on both sides of a macro (u_filter.u_frame_gate: 33 registers
+# above and below the upper log macro) has its subtree routed round the macro, which gave
+# 0.31 ns of clock slew at slow in run clock-leaves. Such a gate is cloned: the clone takes
+# the same clock, enable and test enable, and clocks the registers on the far side of the
+# macro from the gate, from the centre of those registers. Both latch the same enable on
+# the same edge, so every register keeps its clock function.
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach it [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$it isInputSignal]} { lappend sinks [list {*}[lrange [$it getAvgXY] 1 2] $it] }
+    }
+    return $sinks
+}
+# {axis cut near far} for the macro that separates most of a gate's sinks, or {} if none
+# separates at least CTS_CLONE_MIN_SINKS on each side. Axis 1 splits along x (macro between
+# left and right), axis 0 along y.
+proc gate_cut {gate macros} {
+    set sinks [gate_sinks $gate]
+    lassign [$gate getLocation] gx gy
+    set best {}
+    foreach m $macros {
+        set b [$m getBBox]
+        foreach {axis lo0 hi0 lo1 hi1 g} [list \
+                0 [$b xMin] [$b xMax] [$b yMin] [$b yMax] $gy \
+                1 [$b yMin] [$b yMax] [$b xMin] [$b xMax] $gx] {
+            # along the cut axis the sinks must lie beside the macro (within its span), across
+            # it they must lie on both sides of it
+            set a 0
+            set c 0
+            foreach s $sinks {
+                lassign $s x y
+                set along [expr {$axis ? $y : $x}]
+                set across [expr {$axis ? $x : $y}]
+                if {$along < $lo0 || $along > $hi0} continue
+                if {$across < $lo1} { incr a } elseif {$across > $hi1} { incr c }
+            }
+            if {min($a, $c) < $::CTS_CLONE_MIN_SINKS} continue
+            set cut [expr {($lo1 + $hi1) / 2}]
+            set near {}
+            set far {}
+            foreach s $sinks {
+                set across [expr {$axis ? [lindex $s 0] : [lindex $s 1]}]
+                if {($across < $cut) == ($g < $cut)} { lappend near [lindex $s 2] } else { lappend far [lindex $s 2] }
+            }
+            if {[llength $far] < $::CTS_CLONE_MIN_SINKS || [llength $near] < $::CTS_CLONE_MIN_SINKS} continue
+            if {$best eq "" || min($a, $c) > [lindex $best 0]} { set best [list [expr {min($a, $c)}] [$m getName] $near $far] }
+        }
+    }
+    return $best
+}
+set macro_insts [lmap {label inst} $labelled { set inst }]
+set clones {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} continue
+    if {[$inst findITerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+    set cut [gate_cut $inst $macro_insts]
+    if {$cut eq ""} continue
+    lassign $cut count macro near far
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone]
+    set out [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_clone]
+    $out setSigType [[[$inst findITerm GCLK] getNet] getSigType]
+    foreach it [$inst getITerms] {
+        set pin [[$it getMTerm] getName]
+        if {$pin eq "GCLK" || [$it getNet] eq "NULL"} continue
+        [$clone findITerm $pin] connect [$it getNet]
+    }
+    [$clone findITerm GCLK] connect $out
+    set sx 0
+    set sy 0
+    foreach it $far {
+        lassign [$it getAvgXY] ok x y
+        incr sx $x
+        incr sy $y
+        $it disconnect
+        $it connect $out
+    }
+    $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    lappend clones [$inst getName] [llength $near] [llength $far] $macro
+    puts "[$inst getName]: [llength $far] of [expr {[llength $near] + [llength $far]}] registers beyond $macro moved to a clone"
+}
+puts "[expr {[llength $clones] / 4}] clock gates cloned across a macro"
+global_connect
+detailed_placement
+
 # TREES
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::CTS_ROOT_BUF -buf_list $::CTS_BUF_LIST \
@@ -184,6 +270,53 @@ proc gate_fed {inst} {
     }
     return 0
 }
+# A leaf is split by a sibling where it can be: a second buffer of the same cell on the leaf
+# buffer's own input net takes the half of the sinks away from it, and the leaf buffer moves
+# to the centre of the half that it keeps. No level is added, and one buffer instead of two
+# (run clock-leaves added 1,080 buffers in 540 splits). A leaf fed by a clock gate, or whose
+# parent net is at the fanout limit, gets two buffers below it instead.
+proc split_leaf {net driver} {
+    set inst [$driver getInst]
+    set in [$inst findITerm A]
+    if {$in eq "NULL" || [$in getNet] eq "NULL" || [gate_fed $inst]
+        || [load_count [$in getNet]] >= $::CTS_CLUSTER_SIZE} {
+        split_loads $net 2
+        return
+    }
+    set loads {}
+    foreach it [$net getITerms] {
+        if {[$it isInputSignal]} { lappend loads [list {*}[$it getAvgXY] $it] }
+    }
+    set xs [lmap l $loads { lindex $l 1 }]
+    set ys [lmap l $loads { lindex $l 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set buf [odb::dbInst_create $::block [$inst getMaster] clock_split_buffer_$::split]
+    set out [odb::dbNet_create $::block clock_split_net_$::split]
+    incr ::split
+    incr ::siblings
+    $out setSigType CLOCK
+    foreach {group target} [list [lrange $loads 0 [expr {$half - 1}]] $net [lrange $loads $half end] $out] {
+        set sx 0
+        set sy 0
+        foreach load $group {
+            lassign $load ok x y it
+            if {$target ne $net} {
+                $it disconnect
+                $it connect $target
+            }
+            incr sx $x
+            incr sy $y
+        }
+        set centre [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        if {$target eq $net} { $inst setLocation {*}$centre } else { $buf setLocation {*}$centre }
+    }
+    [$buf findITerm A] connect [$in getNet]
+    [$buf findITerm X] connect $out
+    $buf setPlacementStatus PLACED
+}
+set siblings 0
 estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_cmd max
@@ -212,18 +345,19 @@ for {set round 1} {$round <= 3} {incr round} {
         set inst [$driver getInst]
         if {$span > $::CTS_LEAF_SPAN} {
             puts [format "round %d: %s spans %.0f um, split in two" $round [$net getName] $span]
-            split_loads $net 2
+            split_leaf $net $driver
         } elseif {$round == 1 && [[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS && ![gate_fed $inst]} {
             puts [format "round %d: %s at %.3f ns, its buffer moved to its sinks" $round [$net getName] $worst]
             $inst setLocation {*}[sink_centre $net]
         } else {
             puts [format "round %d: %s at %.3f ns split in two" $round [$net getName] $worst]
-            split_loads $net 2
+            split_leaf $net $driver
         }
     }
     detailed_placement
     estimate_parasitics -placement
 }
+puts "leaf splits: $siblings by a sibling buffer, the rest by two buffers below"
 
 # EARLY GATED BRANCHES
 # The tree builder balances a clock gate's own pin, not the registers below it, so a gate
@@ -555,6 +689,8 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
     }
 }
 puts $f "\nclock buffers $clock_bufs, $ndr_count nets under $::CLOCK_NDR"
+puts $f "\nclock gates cloned across a macro: [expr {[llength $clones] / 4}]"
+foreach {name near far macro} $clones { puts $f [format "  %-50s %4d registers kept, %4d beyond %s on the clone" $name $near $far $macro] }
 close $f
 sta::redirect_file_append_begin $crpt
 report_clock_skew -setup

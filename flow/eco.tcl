@@ -44,6 +44,69 @@ if {[sta::worst_slack_cmd min] < $::ECO_HOLD_MARGIN * 1e-9} {
 # pass left drive-1 delay cells on long nets into the log's DIN pins (0.90 ns) and two search
 # registers over their capacitance limit (319 fF). Slew and capacitance are repaired again.
 repair_design -slew_margin $::ECO_SLEW_MARGIN -cap_margin $::ECO_CAP_MARGIN
+
+# CAPACITANCE LEFT OVER
+# repair_design leaves some long nets over its margin (34 in run clock-leaves, where
+# makeBufferedNet failed), and one of them, a drive-1 inverter's 900 um net, read 320 fF
+# against its 300 fF limit once routed again. The driver of each net still over the margin
+# on the first route's parasitics takes the smallest stronger cell of its function whose
+# limit clears the margin; a driver with none gets a buffer beside it.
+proc lib_cap_limits {file} {
+    set limits {}
+    set cell ""
+    set f [open $file]
+    while {[gets $f line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} { set cell $name }
+        if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} { dict set limits $cell $value }
+        }
+    }
+    close $f
+    return $limits
+}
+set cap_limits [lib_cap_limits $::SC_LIB(slow)]
+set cap_scene [sta::find_scene slow]
+set cap_keep [expr {1.0 - $::ECO_CAP_MARGIN / 100.0}]
+set dont_use [lmap c [get_lib_cells $::RSZ_DONT_USE] { get_name $c }]
+set upsized 0
+set cap_buffers 0
+set cap_rows {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set drv NULL
+    foreach it [$net getITerms] { if {[$it isOutputSignal]} { set drv $it; break } }
+    if {$drv eq "NULL"} continue
+    set inst [$drv getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cap_limits $master]} continue
+    set sta_net [sta::find_net [string map {\\[ [ \\] ]} [$net getName]]]
+    if {$sta_net eq "NULL"} continue
+    set cap [expr {[$sta_net capacitance $cap_scene max] * 1e12}]  ;# pF, as the Liberty limits
+    set limit [dict get $cap_limits $master]
+    if {$cap <= $cap_keep * $limit} continue
+    set choice ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+        set best 1e9
+        dict for {cell value} $cap_limits {
+            if {![regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $cell -> d] || $d <= $drive || $cell in $dont_use} continue
+            if {$cap <= $cap_keep * $value && $d < $best} { set best $d; set choice $cell }
+        }
+    }
+    set name [string map {\\[ [ \\] ]} [$inst getName]]
+    if {$choice ne ""} {
+        replace_cell [get_cells $name] $choice
+        incr upsized
+        lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF: now %s" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $choice]
+    } else {
+        lassign [$inst getLocation] ix iy
+        insert_buffer -net [get_nets [string map {\\[ [ \\] ]} [$net getName]]] -buffer_cell $::ECO_CAP_BUFFER \
+            -location [list [expr {$ix / 1000.0}] [expr {$iy / 1000.0}]]
+        incr cap_buffers
+        lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF: %s after it" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $::ECO_CAP_BUFFER]
+    }
+}
+puts "capacitance left over: $upsized drivers upsized, $cap_buffers buffers added"
+foreach row $cap_rows { puts "  $row" }
 global_connect
 
 set locked {}

@@ -149,6 +149,7 @@ set ::MACRO_CLOCK_BUF  sg13g2_buf_8
 set ::MACRO_FEED_BUF   sg13g2_buf_16
 dfs_setting CTS_SINK_SLEW 0.12         ;# ns, estimated at slow, on a leaf before it is moved or split (0.15 left 152 ps at typical once routed)
 dfs_setting CTS_LEAF_SPAN 150.0        ;# um, half perimeter of a leaf's sinks before it is split
+dfs_setting CTS_CLONE_MIN_SINKS 1        ;# registers beyond a macro from their gate before it is cloned
 dfs_setting CTS_GATE_ROOT_DISTANCE 20.0  ;# um, a gate farther than this from its subtree root moves to it
 dfs_setting CTS_MACRO_LEAD     0.65    ;# ns, aim
 dfs_setting CTS_MACRO_LEAD_MIN 0.5     ;# ns, accepted range
@@ -191,6 +192,7 @@ dfs_setting ECO_SETUP_MARGIN 0.2    ;# ns; nets that the repair changes are time
 dfs_setting ECO_HOLD_MARGIN  0.05   ;# ns
 dfs_setting ECO_SLEW_MARGIN  20     ;# percent
 dfs_setting ECO_CAP_MARGIN   25     ;# percent; the final route read up to 16% above the first on long nets (313 fF against 270)
+set ::ECO_CAP_BUFFER sg13g2_buf_4      ;# after a driver over its capacitance margin with no stronger cell of its function
 
 # DETAILED ROUTE, FILL AND STREAM
 dfs_setting DRT_END_ITERATION 64

@@ -74,3 +74,10 @@ reason = "scan flops replace plain flops before the power grid and are stitched 
 mode = "func"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# DECKS
+# The kit's extra DRC rules take about three hours on this die and are left out here, as
+# the release bar leaves them out above 10,000 cells. make drc-extra runs them on the same
+# GDS.
+[decks]
+extra_rules = false
