@@ -63,13 +63,22 @@ Stages
   fanout and setup on placement parasitics with ideal clocks, and writes the
   placement timing report. No repair of the flow removes buffers, so the port
   buffers stay.
-* The clock tree stage builds both trees with leaves of at most 8 sinks. The
+* The clock tree stage first clones each clock gate whose registers lie on
+  both sides of a macro. The clone takes the same clock, enable and test
+  enable, and clocks the registers on the far side of the macro from the gate,
+  from their centre. A subtree that runs round a macro gave 0.31 ns of clock
+  slew at slow (run clock-leaves). Both gates latch the same enable on the same
+  edge, so each register keeps its clock. The stage then builds both trees with
+  leaves of at most 8 sinks. The
   root buffer of each tree is moved beside its clock pin, and every buffer that
   a clock gate drives beside the gate, so that neither the port's driver nor a
   drive-1 gate sees a long wire. The long nets that the moved buffers then drive
   are buffered again, and a gate whose root the legalizer put far away moves to
   the root. Clock nets over the fanout limit, slow leaves and leaves whose sinks
-  span more than 150 um are split by position. A clock gate whose registers arrive more than 0.12 ns before
+  span more than 150 um are split by position. A leaf is split by a second
+  buffer of its own cell on its parent net, which takes the half of the sinks
+  away from it, so that no level is added. A leaf fed by a clock gate, or whose
+  parent is at the fanout limit, gets two buffers below it instead. A clock gate whose registers arrive more than 0.12 ns before
   the mean at the slow corner gets buffers ahead of its clock pin. Each macro
   gets its own clock net, driven by a buffer beside its pins and tapped on the
   tree where it lands 0.5 to 0.8 ns ahead of the earlier of the mean register
@@ -89,8 +98,12 @@ Stages
   patches.
 * The ECO stage reads those parasitics onto the global-routed database that the
   first detailed route started from, repairs slew, capacitance, setup and hold
-  against them, then slew and capacitance again behind the new hold cells, legalizes only the new and resized cells, and routes the block
-  again in full. The repairs at placement work on estimated wires, and a few
+  against them, then slew and capacitance again behind the new hold cells. A
+  driver whose net is still over the capacitance margin then takes the
+  smallest stronger cell of its function that clears it, or a buffer beside it
+  where there is none, because the repair failed to buffer some long nets
+  (RSZ-0075). The stage legalizes only the new and resized cells, and routes
+  the block again in full. The repairs at placement work on estimated wires, and a few
   long nets only show once the wires are extracted. A detailed route on top of
   the first one is not used, because it left 275 nets with a non-default rule
   open (run third-pass).

@@ -31,8 +31,9 @@ foreach {label inst} $labelled {
 # above and below the upper log macro) has its subtree routed round the macro, which gave
 # 0.31 ns of clock slew at slow in run clock-leaves. Such a gate is cloned: the clone takes
 # the same clock, enable and test enable, and clocks the registers on the far side of the
-# macro from the gate, from the centre of those registers. Both latch the same enable on
-# the same edge, so every register keeps its clock function.
+# macro from the gate. Both latch the same enable on the same edge, so every register keeps
+# its clock function. Each of the two then moves to the centre of its own registers, since
+# a gate left with one register 730 um away gave 369 ps at typical (run fifth-pass).
 proc gate_sinks {gate} {
     set sinks {}
     foreach it [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -105,6 +106,14 @@ foreach inst [$block getInsts] {
     }
     $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
     $clone setPlacementStatus PLACED
+    set sx 0
+    set sy 0
+    foreach it $near {
+        lassign [$it getAvgXY] ok x y
+        incr sx $x
+        incr sy $y
+    }
+    $inst setLocation [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]
     lappend clones [$inst getName] [llength $near] [llength $far] $macro
     puts "[$inst getName]: [llength $far] of [expr {[llength $near] + [llength $far]}] registers beyond $macro moved to a clone"
 }

@@ -45,12 +45,13 @@ if {[sta::worst_slack_cmd min] < $::ECO_HOLD_MARGIN * 1e-9} {
 # registers over their capacitance limit (319 fF). Slew and capacitance are repaired again.
 repair_design -slew_margin $::ECO_SLEW_MARGIN -cap_margin $::ECO_CAP_MARGIN
 
-# CAPACITANCE LEFT OVER
-# repair_design leaves some long nets over its margin (34 in run clock-leaves, where
-# makeBufferedNet failed), and one of them, a drive-1 inverter's 900 um net, read 320 fF
-# against its 300 fF limit once routed again. The driver of each net still over the margin
-# on the first route's parasitics takes the smallest stronger cell of its function whose
-# limit clears the margin; a driver with none gets a buffer beside it.
+# CAPACITANCE AND SLEW LEFT OVER
+# repair_design leaves some long nets over its margins (34 in run clock-leaves, where
+# makeBufferedNet failed). Once routed again, a drive-1 inverter's 900 um net read 320 fF
+# against its 300 fF limit (clock-leaves), and a drive-1 o21ai's net round the upper log
+# macro 2.84 ns against 2.51 (fifth-pass). The driver of each net still over a margin on
+# the first route's parasitics takes the smallest stronger cell of its function that clears
+# it; a driver with none gets a buffer beside it.
 proc lib_cap_limits {file} {
     set limits {}
     set cell ""
@@ -67,6 +68,7 @@ proc lib_cap_limits {file} {
 set cap_limits [lib_cap_limits $::SC_LIB(slow)]
 set cap_scene [sta::find_scene slow]
 set cap_keep [expr {1.0 - $::ECO_CAP_MARGIN / 100.0}]
+set slew_keep [expr {1.0 - $::ECO_SLEW_MARGIN / 100.0}]
 set dont_use [lmap c [get_lib_cells $::RSZ_DONT_USE] { get_name $c }]
 set upsized 0
 set cap_buffers 0
@@ -83,7 +85,16 @@ foreach net [$block getNets] {
     if {$sta_net eq "NULL"} continue
     set cap [expr {[$sta_net capacitance $cap_scene max] * 1e12}]  ;# pF, as the Liberty limits
     set limit [dict get $cap_limits $master]
-    if {$cap <= $cap_keep * $limit} continue
+    set slew 0.0
+    if {$cap > $::ECO_SLEW_CHECK_CAP} {
+        foreach it [$net getITerms] {
+            if {![$it isInputSignal]} continue
+            set pin [sta::find_pin "[string map {\\[ [ \\] ]} [[$it getInst] getName]]/[[$it getMTerm] getName]"]
+            if {$pin ne "NULL"} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+        }
+    }
+    set over_slew [expr {$slew > $slew_keep * $::ECO_SLEW_LIMIT}]
+    if {$cap <= $cap_keep * $limit && !$over_slew} continue
     set choice ""
     if {[regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
         set best 1e9
@@ -96,16 +107,16 @@ foreach net [$block getNets] {
     if {$choice ne ""} {
         replace_cell [get_cells $name] $choice
         incr upsized
-        lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF: now %s" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $choice]
+        lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF, slew %.3f ns: now %s" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $slew $choice]
     } else {
         lassign [$inst getLocation] ix iy
         insert_buffer -net [get_nets [string map {\\[ [ \\] ]} [$net getName]]] -buffer_cell $::ECO_CAP_BUFFER \
             -location [list [expr {$ix / 1000.0}] [expr {$iy / 1000.0}]]
         incr cap_buffers
-        lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF: %s after it" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $::ECO_CAP_BUFFER]
+        lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF, slew %.3f ns: %s after it" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $slew $::ECO_CAP_BUFFER]
     }
 }
-puts "capacitance left over: $upsized drivers upsized, $cap_buffers buffers added"
+puts "capacitance and slew left over: $upsized drivers upsized, $cap_buffers buffers added"
 foreach row $cap_rows { puts "  $row" }
 global_connect
 

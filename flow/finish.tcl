@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $::FLOW_ROOT scripts flow lib.tcl]
 dfs_begin finish
-dfs_read_db $::F_ECO
+dfs_read_db 12_antenna.odb
 
 # FILL
 filler_placement $::FILL_MASTERS

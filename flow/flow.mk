@@ -23,7 +23,7 @@ FLOW_RTL_FILES  = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 
 .PHONY: flow flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-stitch flow-detail \
         flow-check flow-fpcheck flow-fpcheck-bad flow-clean \
-        flow-cts flow-groute flow-route flow-extract flow-eco flow-final flow-gds flow-report flow-layout
+        flow-cts flow-groute flow-route flow-extract flow-eco flow-antenna flow-final flow-gds flow-report flow-layout
 
 flow: flow-check flow-fpcheck
 
@@ -79,8 +79,10 @@ flow-extract: flow-route
 	  -- env DFS_EXTRACT_DB=10_route.odb DFS_EXTRACT_PREFIX=10_route $(FLOW_OR) $(FLOW_ROOT)/flow/extract.tcl
 flow-eco: flow-extract
 	$(call flow_stage,eco,eco.tcl,9_groute.odb,11_eco.odb,$(FLOW_SDC) $(FLOW_BUILD)/10_route_slow.spef $(FLOW_BUILD)/10_route_fast.spef)
-flow-final: flow-eco
-	$(call flow_stage,finish,finish.tcl,11_eco.odb,final.odb)
+flow-antenna: flow-eco
+	$(call flow_stage,antenna,antenna.tcl,11_eco.odb,12_antenna.odb)
+flow-final: flow-antenna
+	$(call flow_stage,finish,finish.tcl,12_antenna.odb,final.odb)
 flow-gds: flow-final
 	$(call flow_stage,stream,stream.tcl,final.def,final.gds)
 flow-report: flow-gds
