@@ -55,7 +55,7 @@ signoff: flow-layout
 	-$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log
 	@passed=0; failed=0; : > build/own_checks.log; \
 	for target in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "PASS $$target" >> build/own_checks.log; \
+	  if $(MAKE) --no-print-directory -k $$target; then passed=$$((passed + 1)); echo "PASS $$target" >> build/own_checks.log; \
 	  else failed=$$((failed + 1)); echo "FAIL $$target" >> build/own_checks.log; fi; \
 	done; \
 	cat build/own_checks.log; echo "own checks: $$passed passed, $$failed failed"; \
