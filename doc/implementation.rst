@@ -21,6 +21,7 @@ Make target               Script                           Database
 ``flow-route``            ``detail_route.tcl``             ``10_route.odb``
 ``flow-extract``          ``extract.tcl``                  SPEF of the first route
 ``flow-eco``              ``eco.tcl``                      ``11_eco.odb``
+``flow-antenna``          ``antenna.tcl``                  ``12_antenna.odb``
 ``flow-final``            ``finish.tcl``                   ``final.odb``, ``final.v``
 ``flow-gds``              ``stream.tcl``                   ``final.gds``
 ``flow-report``           ``report.tcl``                   SPEF, reports
@@ -78,12 +79,20 @@ Stages
   span more than 150 um are split by position. A leaf is split by a second
   buffer of its own cell on its parent net, which takes the half of the sinks
   away from it, so that no level is added. A leaf fed by a clock gate, or whose
-  parent is at the fanout limit, gets two buffers below it instead. A clock gate whose registers arrive more than 0.12 ns before
+  parent is at the fanout limit, gets two buffers below it instead. The same
+  rounds judge the nets above the leaves, since a sibling loads its parent. A
+  slow one has its driver upsized, or is split once the driver is the largest
+  buffer. A clock gate whose registers arrive more than 0.12 ns before
   the mean at the slow corner gets buffers ahead of its clock pin. Each macro
   gets its own clock net, driven by a buffer beside its pins and tapped on the
   tree where it lands 0.5 to 0.8 ns ahead of the earlier of the mean register
-  arrival and its own launching registers' arrival, at the slow corner. Nets
-  above the leaves get a rule of double width and spacing. The constraints are
+  arrival and its own launching registers' arrival, at the slow corner. Clock
+  buffers are then kept apart on the Metal1 rails. A rail takes at most four
+  drive units of clock buffers (a ``buf_8`` counts one, a ``buf_16`` two) in
+  half a strap pitch, and a buffer beyond that moves two rows or more away,
+  because abutted ``buf_16`` delay and feed buffers took a VSS rail over its EM
+  limit (run fifth-pass). Nets above the leaves get a rule of double width and
+  spacing. The constraints are
   then read again with ``clock_tree_built`` set, and slew, setup and hold are
   repaired at both corners, then slew and capacitance once more for the loads of
   the hold cells.
@@ -99,14 +108,19 @@ Stages
 * The ECO stage reads those parasitics onto the global-routed database that the
   first detailed route started from, repairs slew, capacitance, setup and hold
   against them, then slew and capacitance again behind the new hold cells. A
-  driver whose net is still over the capacitance margin then takes the
-  smallest stronger cell of its function that clears it, or a buffer beside it
-  where there is none, because the repair failed to buffer some long nets
-  (RSZ-0075). The stage legalizes only the new and resized cells, and routes
+  driver whose net is still over the capacitance margin, or whose loads on a
+  net over 50 fF are still over the slew margin, then takes the next stronger
+  cell of its function, or a buffer beside it where there is none, because the
+  repair failed to buffer some long nets (RSZ-0075). The stage legalizes only the new and resized cells, and routes
   the block again in full. The repairs at placement work on estimated wires, and a few
   long nets only show once the wires are extracted. A detailed route on top of
   the first one is not used, because it left 275 nets with a non-default rule
   open (run third-pass).
+* The antenna stage reads the ECO's routed database. Where a net still breaks
+  an antenna ratio, it adds diodes and routes again, up to three rounds. The
+  router then works only on the nets that the diodes touched, and the wires of
+  every other net stay in place. The ECO's own antenna rounds left one net at a
+  ratio of 303 against 200 (run fifth-pass).
 * The finish stage adds fill cells (no decap cells, which break M1.b), renames
   any cell that shares its name with a net, and writes the database and the
   netlist. ``stream.tcl`` writes the GDS with KLayout from the kit's layouts.

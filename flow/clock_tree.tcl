@@ -257,6 +257,9 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
 # sinks lie on both sides of a macro has its buffer legalized to one side, which read 0.16 ns
 # at typical once routed although its estimate was fast, so a leaf wider than CTS_LEAF_SPAN
 # (half perimeter of its sinks) is split at once.
+# A net above the leaves is judged too, since a sibling split loads its parent: eleven tree
+# buffers read 0.20 to 0.25 ns at slow once routed in run fifth-pass. Its driver takes the
+# next buffer size, or the net is split once it is at the largest.
 proc sink_centre {net} {
     set sx 0
     set sy 0
@@ -326,10 +329,13 @@ proc split_leaf {net driver} {
     $buf setPlacementStatus PLACED
 }
 set siblings 0
+set upsized 0
+set upper_splits 0
 estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_cmd max
     set slow {}
+    set upper {}
     foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
         foreach {net driver} [dfs_clock_nets $port] {
             if {$driver eq "NULL" || [load_count $net] < 2} continue
@@ -348,6 +354,20 @@ for {set round 1} {$round <= 3} {incr round} {
             }
             set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
             if {$leaf && ($worst > $::CTS_SINK_SLEW || $span > $::CTS_LEAF_SPAN)} { lappend slow $net $driver $worst $span }
+            if {!$leaf && $worst > $::CTS_SINK_SLEW} { lappend upper $net $driver $worst }
+        }
+    }
+    foreach {net driver worst} $upper {
+        set inst [$driver getInst]
+        set next [lindex $::CTS_BUF_LIST [lsearch $::CTS_BUF_LIST [[$inst getMaster] getName]]+1]
+        if {[lsearch $::CTS_BUF_LIST [[$inst getMaster] getName]] >= 0 && $next ne ""} {
+            puts [format "round %d: %s above the leaves at %.3f ns, its driver to %s" $round [$net getName] $worst $next]
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            incr ::upsized
+        } else {
+            puts [format "round %d: %s above the leaves at %.3f ns split in two" $round [$net getName] $worst]
+            split_leaf $net $driver
+            incr ::upper_splits
         }
     }
     foreach {net driver worst span} $slow {
@@ -367,6 +387,7 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 puts "leaf splits: $siblings by a sibling buffer, the rest by two buffers below"
+puts "nets above the leaves: $upsized drivers upsized, $upper_splits split"
 
 # EARLY GATED BRANCHES
 # The tree builder balances a clock gate's own pin, not the registers below it, so a gate
@@ -605,6 +626,50 @@ foreach label $open {
     puts [format "%s back on %s, %.3f ns from the aim" $label [$net getName] $miss]
 }
 dfs_set_rc
+
+# CLOCK BUFFERS APART ON THE RAILS
+# Clock buffers switch on every edge, and a Metal1 rail carries what its cells draw to the
+# nearest strap. Three buf_16 delay buffers and the macro feed buffers tapped on them stood
+# abutted above the upper log macro and took a VSS rail to 1.07 of its EM limit (run
+# fifth-pass). Each rail takes at most CTS_RAIL_LOAD drive units of clock buffers (a buf_8
+# counts one, a buf_16 two) in a window of half the strap pitch. A buffer beyond that moves
+# two rows or more up or down, where neither of its rails is shared with the crowded ones.
+set core [$block getCoreArea]
+set rows [expr {([$core yMax] - [$core yMin]) / $row}]
+set window [dfs_um [expr {$::PDN_PITCH / 2.0}]]
+set rail_load {}
+proc rail_load {rail span} {
+    if {[dict exists $::rail_load $rail,$span]} { return [dict get $::rail_load $rail,$span] }
+    return 0
+}
+set spread 0
+set clock_buffers {}
+foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
+    foreach {net driver} [dfs_clock_nets $port] {
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $::CTS_RAIL_WEIGHT $master]} { lappend clock_buffers [list [dict get $::CTS_RAIL_WEIGHT $master] $inst] }
+    }
+}
+foreach entry [lsort -integer -decreasing -index 0 $clock_buffers] {
+    lassign $entry weight inst
+    lassign [$inst getLocation] x y
+    set span [expr {($x + [[$inst getMaster] getWidth] / 2) / $window}]
+    set r [expr {($y - [$core yMin]) / $row}]
+    foreach step {0 2 -2 4 -4 6 -6 8 -8} {
+        set rr [expr {$r + $step}]
+        if {$rr < 0 || $rr >= $rows} continue
+        if {[rail_load $rr $span] + $weight <= $::CTS_RAIL_LOAD
+            && [rail_load [expr {$rr + 1}] $span] + $weight <= $::CTS_RAIL_LOAD} break
+    }
+    if {$rr != $r} {
+        $inst setLocation $x [expr {[$core yMin] + $rr * $row}]
+        incr spread
+    }
+    foreach rail [list $rr [expr {$rr + 1}]] { dict incr rail_load $rail,$span $weight }
+}
+puts "$spread of [llength $clock_buffers] clock buffers moved off crowded rails"
 estimate_parasitics -placement
 
 # NON-DEFAULT RULE ABOVE THE LEAVES

@@ -151,6 +151,8 @@ dfs_setting CTS_SINK_SLEW 0.12         ;# ns, estimated at slow, on a leaf befor
 dfs_setting CTS_LEAF_SPAN 150.0        ;# um, half perimeter of a leaf's sinks before it is split
 dfs_setting CTS_CLONE_MIN_SINKS 1        ;# registers beyond a macro from their gate before it is cloned
 dfs_setting CTS_GATE_ROOT_DISTANCE 20.0  ;# um, a gate farther than this from its subtree root moves to it
+dfs_setting CTS_RAIL_LOAD 4             ;# clock buffer drive units on one rail in half a strap pitch
+set ::CTS_RAIL_WEIGHT {sg13g2_buf_8 1 sg13g2_buf_16 2}
 dfs_setting CTS_MACRO_LEAD     0.65    ;# ns, aim
 dfs_setting CTS_MACRO_LEAD_MIN 0.5     ;# ns, accepted range
 dfs_setting CTS_MACRO_LEAD_MAX 0.8

@@ -118,3 +118,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck 0 markers
      - 1,206,518
      - ``clock_leaves.rst``
+   * - fifth-pass
+     - 8563dae, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off run, own checks, views
+     - +0.055
+     - 0.00
+     - +0.083
+     - 0
+     - main deck 0 markers
+     - 1,190,568
+     - ``fifth_pass.rst``

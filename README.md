@@ -104,6 +104,7 @@ its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts in
 | `make handoff` | the hand-off views (GDS, LEF abstract, Liberty at slow and fast, netlist, SPEF, SDC) in `build/handoff`, read back by their own checks; `handoff-lef-bad` and `handoff-check-bad` show those failing |
 | `make report-clock-tree`, `report-drop-map`, `report-integration` | clock insertion and spread by branch, drop maps per rail, the figures of the integration notes |
 | `make signoff` | the whole layout from a clean checkout, the sign-off command, the own checks and the hand-off views; it fails unless the verdict is SIGNOFF PASS and every own check passes |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, which the configuration leaves out as the release bar does above 10,000 cells (about three hours) |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `.ci/run` installs what is missing and runs `make ci`.
