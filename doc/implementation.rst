@@ -79,10 +79,7 @@ Stages
   span more than 150 um are split by position. A leaf is split by a second
   buffer of its own cell on its parent net, which takes the half of the sinks
   away from it, so that no level is added. A leaf fed by a clock gate, or whose
-  parent is at the fanout limit, gets two buffers below it instead. The same
-  rounds judge the nets above the leaves, since a sibling loads its parent. A
-  slow one has its driver upsized, or is split once the driver is the largest
-  buffer. A clock gate whose registers arrive more than 0.12 ns before
+  parent is at the fanout limit, gets two buffers below it instead. A clock gate whose registers arrive more than 0.12 ns before
   the mean at the slow corner gets buffers ahead of its clock pin. Each macro
   gets its own clock net, driven by a buffer beside its pins and tapped on the
   tree where it lands 0.5 to 0.8 ns ahead of the earlier of the mean register
@@ -91,7 +88,8 @@ Stages
   drive units of clock buffers (a ``buf_8`` counts one, a ``buf_16`` two) in
   half a strap pitch, and a buffer beyond that moves two rows or more away,
   because abutted ``buf_16`` delay and feed buffers took a VSS rail over its EM
-  limit (run fifth-pass). Nets above the leaves get a rule of double width and
+  limit (run fifth-pass). This is done again after the timing repairs, since
+  they and the legalizer move cells. Nets above the leaves get a rule of double width and
   spacing. The constraints are
   then read again with ``clock_tree_built`` set, and slew, setup and hold are
   repaired at both corners, then slew and capacitance once more for the loads of

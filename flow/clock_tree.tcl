@@ -257,9 +257,6 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
 # sinks lie on both sides of a macro has its buffer legalized to one side, which read 0.16 ns
 # at typical once routed although its estimate was fast, so a leaf wider than CTS_LEAF_SPAN
 # (half perimeter of its sinks) is split at once.
-# A net above the leaves is judged too, since a sibling split loads its parent: eleven tree
-# buffers read 0.20 to 0.25 ns at slow once routed in run fifth-pass. Its driver takes the
-# next buffer size, or the net is split once it is at the largest.
 proc sink_centre {net} {
     set sx 0
     set sy 0
@@ -329,13 +326,10 @@ proc split_leaf {net driver} {
     $buf setPlacementStatus PLACED
 }
 set siblings 0
-set upsized 0
-set upper_splits 0
 estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_cmd max
     set slow {}
-    set upper {}
     foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
         foreach {net driver} [dfs_clock_nets $port] {
             if {$driver eq "NULL" || [load_count $net] < 2} continue
@@ -354,20 +348,6 @@ for {set round 1} {$round <= 3} {incr round} {
             }
             set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
             if {$leaf && ($worst > $::CTS_SINK_SLEW || $span > $::CTS_LEAF_SPAN)} { lappend slow $net $driver $worst $span }
-            if {!$leaf && $worst > $::CTS_SINK_SLEW} { lappend upper $net $driver $worst }
-        }
-    }
-    foreach {net driver worst} $upper {
-        set inst [$driver getInst]
-        set next [lindex $::CTS_BUF_LIST [lsearch $::CTS_BUF_LIST [[$inst getMaster] getName]]+1]
-        if {[lsearch $::CTS_BUF_LIST [[$inst getMaster] getName]] >= 0 && $next ne ""} {
-            puts [format "round %d: %s above the leaves at %.3f ns, its driver to %s" $round [$net getName] $worst $next]
-            $inst swapMaster [[ord::get_db] findMaster $next]
-            incr ::upsized
-        } else {
-            puts [format "round %d: %s above the leaves at %.3f ns split in two" $round [$net getName] $worst]
-            split_leaf $net $driver
-            incr ::upper_splits
         }
     }
     foreach {net driver worst span} $slow {
@@ -387,7 +367,6 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 puts "leaf splits: $siblings by a sibling buffer, the rest by two buffers below"
-puts "nets above the leaves: $upsized drivers upsized, $upper_splits split"
 
 # EARLY GATED BRANCHES
 # The tree builder balances a clock gate's own pin, not the registers below it, so a gate
@@ -637,39 +616,53 @@ dfs_set_rc
 set core [$block getCoreArea]
 set rows [expr {([$core yMax] - [$core yMin]) / $row}]
 set window [dfs_um [expr {$::PDN_PITCH / 2.0}]]
-set rail_load {}
+set rail_row $row
+# {weight instance rail window} of every clock buffer, heaviest first
+proc rail_buffers {} {
+    set found {}
+    foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
+        foreach {net driver} [dfs_clock_nets $port] {
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {![dict exists $::CTS_RAIL_WEIGHT [$master getName]]} continue
+            lassign [$inst getLocation] x y
+            lappend found [list [dict get $::CTS_RAIL_WEIGHT [$master getName]] $inst \
+                [expr {($y - [$::core yMin]) / $::rail_row}] [expr {($x + [$master getWidth] / 2) / $::window}]]
+        }
+    }
+    return [lsort -integer -decreasing -index 0 $found]
+}
 proc rail_load {rail span} {
     if {[dict exists $::rail_load $rail,$span]} { return [dict get $::rail_load $rail,$span] }
     return 0
 }
-set spread 0
-set clock_buffers {}
-foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
-    foreach {net driver} [dfs_clock_nets $port] {
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $::CTS_RAIL_WEIGHT $master]} { lappend clock_buffers [list [dict get $::CTS_RAIL_WEIGHT $master] $inst] }
+# Returns the number of buffers moved.
+proc spread_rails {} {
+    set ::rail_load {}
+    set moved 0
+    foreach entry [rail_buffers] {
+        lassign $entry weight inst r span
+        set target $r
+        foreach step {0 2 -2 4 -4 6 -6 8 -8} {
+            set rr [expr {$r + $step}]
+            if {$rr < 0 || $rr >= $::rows} continue
+            if {[rail_load $rr $span] + $weight <= $::CTS_RAIL_LOAD
+                && [rail_load [expr {$rr + 1}] $span] + $weight <= $::CTS_RAIL_LOAD} {
+                set target $rr
+                break
+            }
+        }
+        if {$target != $r} {
+            $inst setLocation [lindex [$inst getLocation] 0] [expr {[$::core yMin] + $target * $::rail_row}]
+            incr moved
+        }
+        foreach rail [list $target [expr {$target + 1}]] { dict incr ::rail_load $rail,$span $weight }
     }
+    return $moved
 }
-foreach entry [lsort -integer -decreasing -index 0 $clock_buffers] {
-    lassign $entry weight inst
-    lassign [$inst getLocation] x y
-    set span [expr {($x + [[$inst getMaster] getWidth] / 2) / $window}]
-    set r [expr {($y - [$core yMin]) / $row}]
-    foreach step {0 2 -2 4 -4 6 -6 8 -8} {
-        set rr [expr {$r + $step}]
-        if {$rr < 0 || $rr >= $rows} continue
-        if {[rail_load $rr $span] + $weight <= $::CTS_RAIL_LOAD
-            && [rail_load [expr {$rr + 1}] $span] + $weight <= $::CTS_RAIL_LOAD} break
-    }
-    if {$rr != $r} {
-        $inst setLocation $x [expr {[$core yMin] + $rr * $row}]
-        incr spread
-    }
-    foreach rail [list $rr [expr {$rr + 1}]] { dict incr rail_load $rail,$span $weight }
-}
-puts "$spread of [llength $clock_buffers] clock buffers moved off crowded rails"
+set spread [spread_rails]
+puts "$spread clock buffers moved off crowded rails"
 estimate_parasitics -placement
 
 # NON-DEFAULT RULE ABOVE THE LEAVES
@@ -722,6 +715,11 @@ repair_design -slew_margin $::RSZ_SLEW_MARGIN -cap_margin $::RSZ_CAP_MARGIN
 global_connect
 
 detailed_placement
+# the repairs and the legalizer move cells, so the rails are seen to once more
+set respread [spread_rails]
+incr spread $respread
+puts "$respread clock buffers moved off crowded rails after the repairs"
+detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} msg]} { dfs_fail "check_placement: $msg" }
 
@@ -763,6 +761,13 @@ foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
     }
 }
 puts $f "\nclock buffers $clock_bufs, $ndr_count nets under $::CLOCK_NDR"
+set rail_load {}
+foreach entry [rail_buffers] {
+    lassign $entry weight inst r span
+    foreach rail [list $r [expr {$r + 1}]] { dict incr rail_load $rail,$span $weight }
+}
+set over [llength [lmap v [dict values $rail_load] { if {$v > $::CTS_RAIL_LOAD} { set v } else continue }]]
+puts $f "clock buffers moved off crowded rails $spread; after legalizing, $over rail windows over $::CTS_RAIL_LOAD units, worst [tcl::mathfunc::max 0 {*}[dict values $rail_load]]"
 puts $f "\nclock gates cloned across a macro: [expr {[llength $clones] / 4}]"
 foreach {name near far macro} $clones { puts $f [format "  %-50s %4d registers kept, %4d beyond %s on the clone" $name $near $far $macro] }
 close $f
