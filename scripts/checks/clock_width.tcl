@@ -48,6 +48,27 @@ foreach net $above {
 puts "clock nets $clock_nets, above the leaves [llength $above], with $::CLOCK_NDR $with_rule"
 if {![llength $above]} { error "no clock net above the leaves" }
 
+# Whether the taper regions of the pins (each pin grown by taper_reach) cover the segment
+# along its length, each region spanning its whole width.
+proc covered {s pins} {
+    set along [expr {[$s getDX] >= [$s getDY] ? "x" : "y"}]
+    set across [expr {$along eq "x" ? "y" : "x"}]
+    set lo [$s ${along}Min]
+    set hi [$s ${along}Max]
+    set spans {}
+    foreach b $pins {
+        if {[$b ${across}Min] - $::taper_reach > [$s ${across}Min] || [$b ${across}Max] + $::taper_reach < [$s ${across}Max]} continue
+        lappend spans [list [expr {[$b ${along}Min] - $::taper_reach}] [expr {[$b ${along}Max] + $::taper_reach}]]
+    }
+    set reached $lo
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span a b
+        if {$a > $reached} break
+        set reached [expr {max($reached, $b)}]
+    }
+    return [expr {$reached >= $hi}]
+}
+
 # WIRE SEGMENTS
 set judged 0
 set wide 0
@@ -95,6 +116,11 @@ foreach net $above {
                 }
                 set reach [expr {min($reach, $far)}]
             }
+            # Where a clock gate and its subtree root stand one above the other, a single
+            # narrow segment joins the tapers of both pins (2.72 um on threshold_clk of type 6,
+            # 2.40 um from the nearer pin). A segment also passes when the pins' taper regions
+            # cover it together.
+            if {$reach > $taper_reach && [covered $s $pins]} { set reach [expr {double($taper_reach)}] }
             if {$reach <= $taper_reach} {
                 incr tapers
                 set taper_um [expr {$taper_um + max([$s getDX], [$s getDY]) / double($dbu)}]
