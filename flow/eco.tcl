@@ -25,13 +25,77 @@ puts $f "\n==== before the ECO (slacks above zero shown as 0)\n[dfs_slack_table]
 close $f
 puts [dfs_slack_table]
 
+# CLOCK NETS OVER THE SLEW LIMIT
+# The tree stage judges its nets on estimated wires, and in run fifth-pass eleven buffers
+# above the leaves read 0.20 to 0.25 ns at slow once routed, against the SDC's 0.2 ns on
+# clock paths. The estimate of those nets reads high and does not tell which will miss
+# (run upper-nets-trial), so they are judged here on the first route's parasitics. A
+# buffer-driven clock net whose worst load is over ECO_CLOCK_SLEW at slow gets a sibling: a
+# second buffer of the same cell on the same input net takes the half of the loads farther
+# from the driver, from their centre. No level is added.
+dfs_setting ECO_CLOCK_SLEW 0.18   ;# ns at slow, against the SDC's 0.2
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set ndr [$block findNonDefaultRule $::CLOCK_NDR]
+set clock_rows {}
+set clock_left {}
+set index 0
+foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
+    foreach {net driver} [dfs_clock_nets $port] {
+        if {$driver eq "NULL"} continue
+        set loads {}
+        set worst 0.0
+        foreach it [$net getITerms] {
+            if {![$it isInputSignal]} continue
+            set master [[$it getInst] getMaster]
+            if {[$master getName] eq $::ANTENNA_DIODE} continue
+            set pin [sta::find_pin "[string map {\\[ [ \\] ]} [[$it getInst] getName]]/[[$it getMTerm] getName]"]
+            if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+            lappend loads [list {*}[lrange [$it getAvgXY] 1 2] $it]
+        }
+        if {$worst <= $::ECO_CLOCK_SLEW || [llength $loads] < 2} continue
+        set inst [$driver getInst]
+        set in [$inst findITerm A]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $in eq "NULL" || [$in getNet] eq "NULL"} {
+            lappend clock_left [format "%-48s %.3f ns, driven by %s" [$net getName] $worst [[$inst getMaster] getName]]
+            continue
+        }
+        # the loads in order of distance from the driver; the farther half moves
+        lassign [$inst getLocation] dx dy
+        set loads [lsort -integer -index 3 [lmap l $loads { list {*}$l [expr {abs([lindex $l 0] - $dx) + abs([lindex $l 1] - $dy)}] }]]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set buf [odb::dbInst_create $block [$inst getMaster] eco_clock_sibling_$index]
+        set out [odb::dbNet_create $block eco_clock_sibling_net_$index]
+        incr index
+        $out setSigType CLOCK
+        set sx 0
+        set sy 0
+        set upper 1
+        foreach load $far {
+            lassign $load x y it
+            if {![string match sg13g2_buf_* [[[$it getInst] getMaster] getName]]} { set upper 0 }
+            $it disconnect
+            $it connect $out
+            incr sx $x
+            incr sy $y
+        }
+        if {$upper && $ndr ne "NULL"} { $out setNonDefaultRule $ndr }
+        [$buf findITerm A] connect [$in getNet]
+        [$buf findITerm X] connect $out
+        $buf setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        $buf setPlacementStatus PLACED
+        lappend clock_rows [format "%-48s %.3f ns: %d of %d loads to %s" [$net getName] $worst [llength $far] [llength $loads] [$buf getName]]
+    }
+}
+puts "clock nets over [format %.3f $::ECO_CLOCK_SLEW] ns at slow: [llength $clock_rows] split by a sibling, [llength $clock_left] left"
+foreach row $clock_rows { puts "  $row" }
+foreach row $clock_left { puts "  left: $row" }
+
 # REPAIR
 # Slew and capacitance first, then setup and hold, then slew and capacitance again. Nets that a repair changes are timed
 # without wires from here on, hence the setup margin. Port buffers stay. Only the cells that
 # the repair adds or resizes may move: every other cell is locked around legalisation.
-global_route -start_incremental
-set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 repair_design -slew_margin $::ECO_SLEW_MARGIN -cap_margin $::ECO_CAP_MARGIN
 if {[sta::worst_slack_cmd max] < $::ECO_SETUP_MARGIN * 1e-9} {
     repair_timing -setup -setup_margin $::ECO_SETUP_MARGIN -repair_tns $::RSZ_TNS_PERCENT \
@@ -110,8 +174,10 @@ foreach net [$block getNets] {
         lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF, slew %.3f ns: now %s" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $slew $choice]
     } else {
         lassign [$inst getLocation] ix iy
+        # without its names insert_buffer crashes in this OpenROAD (signal 11 in makeNewInstName)
         insert_buffer -net [get_nets [string map {\\[ [ \\] ]} [$net getName]]] -buffer_cell $::ECO_CAP_BUFFER \
-            -location [list [expr {$ix / 1000.0}] [expr {$iy / 1000.0}]]
+            -location [list [expr {$ix / 1000.0}] [expr {$iy / 1000.0}]] \
+            -buffer_name eco_cap_buffer_$cap_buffers -net_name eco_cap_net_$cap_buffers
         incr cap_buffers
         lappend cap_rows [format "%-48s %-18s %6.1f fF, limit %4.0f fF, slew %.3f ns: %s after it" $name $master [expr {$cap * 1e3}] [expr {$limit * 1e3}] $slew $::ECO_CAP_BUFFER]
     }
