@@ -104,7 +104,11 @@ Stages
   a session that writes no database, since extraction drops the router's
   patches.
 * The ECO stage reads those parasitics onto the global-routed database that the
-  first detailed route started from, repairs slew, capacitance, setup and hold
+  first detailed route started from. A clock net driven by a buffer whose loads
+  read over 0.18 ns at slow gets a sibling buffer on the same input net, which
+  takes the farther half of the loads, because the tree stage's estimate of
+  the nets above the leaves does not tell which of them will miss the SDC's
+  0.2 ns (run upper-nets-trial). The stage then repairs slew, capacitance, setup and hold
   against them, then slew and capacitance again behind the new hold cells. A
   driver whose net is still over the capacitance margin, or whose loads on a
   net over 50 fF are still over the slew margin, then takes the next stronger

@@ -150,7 +150,9 @@ are from run fourth-pass.
        in the dense band; an over-limit rail and an unreadable line are caught
    * - ``check-clock-width``
      - every clock net whose loads are all clock buffers carries the rule and
-       is routed at twice the layer width or more, away from pin tapers
+       is routed at twice the layer width or more, except within 2.5 um of its
+       pins, where the router tapers it; a segment that the taper regions of
+       two pins cover together counts as taper
      - pass
    * - ``check-utilization``
      - (standard cells + macros) / L core on the routed layout, held to 53%
