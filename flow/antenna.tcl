@@ -24,8 +24,9 @@ while {[check_antennas -report_file $report] && $round < $::ANTENNA_ECO_ROUNDS} 
 }
 
 # RESULT
-set violations [drt::detailed_route_num_drvs]
-set antennas [ant::antenna_violation_count]
+# The router's count exists only once it has run here.
+set violations [expr {$round ? [drt::detailed_route_num_drvs] : "not routed again"}]
+set antennas [expr {[check_antennas -report_file $report] ? [ant::antenna_violation_count] : 0}]
 set f [open $report a]
 puts $f "antenna violations $before before, $antennas after $round rounds; router violations $violations"
 close $f
