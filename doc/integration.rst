@@ -7,48 +7,48 @@ the chip needs to place, connect, time and test it. Ports, registers and their
 function are in the interface specification (*DFS pulse detector interface*),
 and limits in the specification (*DFS radar pulse detector*).
 
-Layout figures are taken from a final layout by ``make report-integration``,
-one report for each corner. Each table below names the run it comes from. For
-now that is run third-pass, the layout of commit 0ae52ac and the last full run.
-Note that in that layout 275 clock nets were left open by the ECO route, so
-its clock figures are low (see Clock insertion delay).
+Layout figures are taken from the final layout by ``make report-integration``,
+one report for each corner, and each table below names the run it comes from.
+Every figure is from run seventh-pass, the layout of commit 9d861c8 and of
+release 1.0. The slack and the macro clock lead come from that run's final
+summary, and the scan, BIST and four-state results from the checks that
+sign-off runs on its final netlist.
 
 Outline
 -------
 
-The block is a box of width W and height H with W = 1.6 H, less its northeast
-quadrant, which is the notch for the ADC. The core is the same L inside the
-die, 37.80 um (ten rows) from the north and south faces and 35.04 um (73 sites)
-from the east and west faces, the notch faces included. The margin holds the
-power ring. The die is the six-corner polygon.
+The core is a box of width W and height H with W = 1.6 H, less its northeast
+quadrant, which is the notch for the ADC. H is 1852.20 um (245 row pairs) and W
+is 2963.52 um on the site grid, so that the L holds the cells and macros at 53%
+utilization (specification, Floorplan). The die is the same L grown by 37.80 um
+(ten rows) on the north and south faces and 35.04 um (73 sites) on the east and
+west faces, the notch faces included. The margin holds the power ring. The die
+is the six-corner polygon, and its notch is the size of the core's.
 
-Run third-pass:
+Run seventh-pass:
 
 ======================== ======================= =======================
 Corner                   Die (um)                Core (um)
 ======================== ======================= =======================
 southwest                0.00, 0.00              35.04, 37.80
-southeast                3081.60, 0.00           3046.56, 37.80
-east, below the notch    3081.60, 1016.82        3046.56, 979.02
-inner corner             1575.84, 1016.82        1540.80, 979.02
-north, beside the notch  1575.84, 1958.04        1540.80, 1920.24
-northwest                0.00, 1958.04           35.04, 1920.24
+southeast                3033.60, 0.00           2998.56, 37.80
+east, below the notch    3033.60, 1001.70        2998.56, 963.90
+inner corner             1551.84, 1001.70        1516.80, 963.90
+north, beside the notch  1551.84, 1927.80        1516.80, 1890.00
+northwest                0.00, 1927.80           35.04, 1890.00
 ======================== ======================= =======================
 
 ========================= =======================================
-Figure                    Run third-pass
+Figure                    Run seventh-pass
 ========================= =======================================
-die bounding box          3081.60 x 1958.04 um (6,033,896 um2)
-die L                     4,616,645 um2
-core box                  3011.52 x 1882.44 um
-core L                    4,251,754 um2
-notch                     1575.84, 1016.82 to 3081.60, 1958.04
-                          (1505.76 x 941.22 um)
+die bounding box          3033.60 x 1927.80 um (5,848,174 um2)
+die L                     4,475,916 um2
+core box                  2963.52 x 1852.20 um
+core L                    4,116,774 um2
+notch                     1551.84, 1001.70 to 3033.60, 1927.80
+                          (1481.76 x 926.10 um)
+utilization               53.4% (cells and macros over the core L)
 ========================= =======================================
-
-The specification (Floorplan) takes a smaller outline for the next full pass,
-H = 1.853 mm and a die bounding box of 3033.6 x 1927.8 um, so every coordinate
-in these notes changes with it.
 
 The abstract has no ORIGIN statement and writes ``FOREIGN dfs_detector 0 0``
 without an orientation, so the origin is the southwest corner of the die and
@@ -59,7 +59,7 @@ orientation moves the notch and the pins with it.
 Keep-outs and layers
 --------------------
 
-Nothing of the block is drawn in the notch on any layer. In run third-pass the
+Nothing of the block is drawn in the notch on any layer. In run seventh-pass the
 database holds no wire, grid shape or instance there. The ADC and the chip's own
 routing can use the notch freely.
 
@@ -79,8 +79,8 @@ TopMetal2    grid ring, straps and supply taps              obstructed over L
 ============ ============================================== ===================
 
 Each layer's obstruction is the L as two rectangles, the full-width south part
-up to y = 1016.82 um and the west part above it up to x = 1575.84 um (run
-third-pass). The OVERLAP layer carries the same two rectangles, so a tool that
+up to y = 1001.70 um and the west part above it up to x = 1551.84 um (run
+seventh-pass). The OVERLAP layer carries the same two rectangles, so a tool that
 reads the abstract sees the notch free. TopMetal1 and TopMetal2 hold only the
 ring and straps, so a chip route over the block on them is possible, but it must
 be checked against the GDS, since the abstract does not show where the straps
@@ -94,54 +94,54 @@ on Metal3 on vertical faces and on Metal2 on the south face. The tables give
 the span of each port along its face (y on the vertical faces, x on the south
 face). Exact shapes are in the LEF abstract.
 
-Sample bus, run third-pass. 27 pins on the west face of the notch
-(x = 1575.84 um), Metal3, pitch 26.46 um:
+Sample bus, run seventh-pass. 27 pins on the west face of the notch
+(x = 1551.84 um), Metal3, pitch 25.62 um:
 
 ============ ==== ==== =========== ===========
 Port         Pins Dir  From (um)   To (um)
 ============ ==== ==== =========== ===========
-adc_clk      1    in   1143.66     1143.66
-adc_i        12   in   1170.12     1461.18
-adc_q        12   in   1487.64     1778.70
-adc_rst_n    1    in   1805.16     1805.16
-adc_valid    1    in   1831.62     1831.62
+adc_clk      1    in   1131.90     1131.90
+adc_i        12   in   1157.52     1439.34
+adc_q        12   in   1464.96     1746.78
+adc_rst_n    1    in   1772.40     1772.40
+adc_valid    1    in   1798.02     1798.02
 ============ ==== ==== =========== ===========
 
-Register port, run third-pass. 83 pins on the south face (y = 0), Metal2,
-pitch 5.76 um:
-
-============ ==== ==== =========== ===========
-Port         Pins Dir  From (um)   To (um)
-============ ==== ==== =========== ===========
-clk          1    in   781.44      781.44
-irq          1    out  787.20      787.20
-reg_ack      1    out  792.96      792.96
-reg_addr     12   in   798.72      862.08
-reg_rdata    32   out  867.84      1046.40
-reg_req      1    in   1052.16     1052.16
-reg_wdata    32   in   1057.92     1236.48
-reg_write    1    in   1242.24     1242.24
-rst_n        1    in   1248.00     1248.00
-tx_active    1    in   1253.76     1253.76
-============ ==== ==== =========== ===========
-
-Test, run third-pass. 21 pins on the west face (x = 0), Metal3, pitch
-47.88 um:
+Register port, run seventh-pass. 83 pins on the south face (y = 0), Metal2,
+pitch 5.28 um:
 
 ============ ==== ==== =========== ===========
 Port         Pins Dir  From (um)   To (um)
 ============ ==== ==== =========== ===========
-mbist_done   1    out  814.38      814.38
+clk          1    in   777.12      777.12
+irq          1    out  782.40      782.40
+reg_ack      1    out  787.68      787.68
+reg_addr     12   in   792.96      851.04
+reg_rdata    32   out  856.32      1020.00
+reg_req      1    in   1025.28     1025.28
+reg_wdata    32   in   1030.56     1194.24
+reg_write    1    in   1199.52     1199.52
+rst_n        1    in   1204.80     1204.80
+tx_active    1    in   1210.08     1210.08
+============ ==== ==== =========== ===========
+
+Test, run seventh-pass. 21 pins on the west face (x = 0), Metal3, pitch
+46.20 um:
+
+============ ==== ==== =========== ===========
+Port         Pins Dir  From (um)   To (um)
+============ ==== ==== =========== ===========
+mbist_done   1    out  816.06      816.06
 mbist_en     1    in   862.26      862.26
-mbist_fail   1    out  910.14      910.14
-scan_en      1    in   958.02      958.02
-scan_in      8    in   1005.90     1341.06
-scan_out     8    out  1388.94     1724.10
-test_mode    1    in   1771.98     1771.98
+mbist_fail   1    out  908.46      908.46
+scan_en      1    in   954.66      954.66
+scan_in      8    in   1000.86     1324.26
+scan_out     8    out  1370.46     1693.86
+test_mode    1    in   1740.06     1740.06
 ============ ==== ==== =========== ===========
 
 Bits run in index order from the lower coordinate, so ``adc_i[0]`` is at
-y = 1170.12 um and ``reg_wdata[31]`` at x = 1236.48 um.
+y = 1157.52 um and ``reg_wdata[31]`` at x = 1194.24 um.
 
 Supply taps
 -----------
@@ -149,32 +149,35 @@ Supply taps
 Supply enters at five TopMetal2 taps per rail, three on the west face and two
 on the south face, none on the notch (specification, Supply grid). Each tap is
 a pin of 20.00 x 5.54 um on the die edge. The currents are those of the
-sign-off IR run, a static analysis at the power of the peak workload (68.7 mW
-at 1.2 V, so 57.25 mA per rail). A tap's current is the sum of the currents
+sign-off IR run, a static analysis at the power of the peak workload (71.7 mW
+at 1.2 V, so 59.75 mA per rail). A tap's current is the sum of the currents
 leaving its pin shape into the grid. The taps of each rail add up to the rail's
-total within 0.03%. No transient analysis was run, so the peak current of a tap
+total within 0.05%. No transient analysis was run, so the peak current of a tap
 within a cycle is not known.
 
-Run third-pass:
+Run seventh-pass:
 
 ==== ===== ================================= ============ =======
 Net  Face  Pin box (um)                      Current (mA) Share
 ==== ===== ================================= ============ =======
-VDD  south 2444.04, 0.00 to 2464.04, 5.54    11.73        20.5%
-VDD  south 1240.04, 0.00 to 1260.04, 5.54    9.50         16.6%
-VDD  west  0.00, 1543.80 to 5.54, 1563.80    14.03        24.5%
-VDD  west  0.00, 865.80 to 5.54, 885.80      12.54        21.9%
-VDD  west  0.00, 413.80 to 5.54, 433.80      9.43         16.5%
-VSS  south 2485.04, 0.00 to 2505.04, 5.54    12.12        21.2%
-VSS  south 1281.04, 0.00 to 1301.04, 5.54    9.80         17.1%
-VSS  west  0.00, 1584.80 to 5.54, 1604.80    13.79        24.1%
-VSS  west  0.00, 906.80 to 5.54, 926.80      11.83        20.7%
-VSS  west  0.00, 454.80 to 5.54, 474.80      9.70         16.9%
+VDD  south 2406.04, 0.00 to 2426.04, 5.54    12.12        20.3%
+VDD  south 1220.04, 0.00 to 1240.04, 5.54    9.86         16.5%
+VDD  west  0.00, 1519.80 to 5.54, 1539.80    15.08        25.2%
+VDD  west  0.00, 852.80 to 5.54, 872.80      12.60        21.1%
+VDD  west  0.00, 407.80 to 5.54, 427.80      10.11        16.9%
+VSS  south 2447.04, 0.00 to 2467.04, 5.54    12.29        20.6%
+VSS  south 1261.04, 0.00 to 1281.04, 5.54    10.38        17.4%
+VSS  west  0.00, 1560.80 to 5.54, 1580.80    14.51        24.3%
+VSS  west  0.00, 893.80 to 5.54, 913.80      12.19        20.4%
+VSS  west  0.00, 448.80 to 5.54, 468.80      10.41        17.4%
 ==== ===== ================================= ============ =======
 
-The static drop in that run was 0.35% on VDD and 0.38% on VSS (4.6 mV worst),
-against the 1.6% of the specification (Budgets), with the taps held at the
-ideal supply. The chip's own drop up to the taps adds to it.
+In run seventh-pass the static drop was 4.47 mV on VDD and 4.46 mV on VSS
+(0.373% of the supply at worst), against the 1.6% of the specification
+(Budgets), with the taps held at the ideal supply. The chip's own drop up to
+the taps adds to it. Electromigration was checked on the same currents scaled
+by 1.25. The worst segment is a VSS Metal1 rail at 0.543 of its limit, and no
+tap trunk or tap via array is above 0.22.
 
 Clock insertion delay
 ---------------------
@@ -184,24 +187,24 @@ and the two are asynchronous. The ``clk`` tree runs north from its pin to the
 inner corner and splits there (specification, Clock tree). The delays below run
 from the clock pin to the register clock pins in mode ``func``, with the port
 undriven as in the timing models, at the middle of the early and late arrival
-with the 5% derates. Clock gates and macros are left out. The macros are tapped
-0.5 to 0.8 ns ahead of the mean register arrival at the slow corner.
+with the 5% derates. Clock gates and macros are left out. Every net of both
+trees is timed with its extracted parasitics (2,882 nets of ``clk`` and 56 of
+``adc_clk``).
 
-Run third-pass, in ns:
+Run seventh-pass, in ns:
 
 ======== ====== ========= ====== ====== ====== ======
 Clock    Corner Registers Min    Mean   Max    Spread
 ======== ====== ========= ====== ====== ====== ======
-clk      slow   7,036     1.659  2.118  2.467  0.808
-adc_clk  slow   218       0.422  0.456  0.702  0.280
-clk      fast   7,036     0.740  0.948  1.107  0.367
-adc_clk  fast   218       0.181  0.202  0.302  0.121
+clk      slow   7,036     1.871  2.285  2.714  0.843
+adc_clk  slow   218       0.449  0.509  0.599  0.150
+clk      fast   7,036     0.839  1.031  1.207  0.368
+adc_clk  fast   218       0.210  0.248  0.295  0.086
 ======== ====== ========= ====== ====== ====== ======
 
-In that layout 177 of the 2,113 nets of the ``clk`` tree and 11 of the 45 of
-the ``adc_clk`` tree have no parasitics, because the ECO route left them open
-(sign-off found 275 open clock nets in all). They are timed without their
-wires, so the figures are low and are to be taken again from the next full run.
+The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.60
+to 0.80 ns at the slow corner and 0.26 to 0.35 ns at the fast one (final
+summary of run seventh-pass).
 
 Port budgets
 ------------
@@ -237,6 +240,11 @@ scan_in[7], scan_out[7]                       adc_clk  4.3       4.3
 * Clock uncertainty is 0.26 ns for setup and 0.05 ns for hold, and the derates
   are 5% early and late on cells and nets.
 
+In run seventh-pass the block meets these budgets in mode ``func`` with a worst
+setup slack of +0.094 ns at the slow corner and a worst hold slack of +0.065 ns
+at the fast corner, as the sign-off command times it. The flow's own final
+report reads +0.052 ns, and the 13 ps between the two was not traced.
+
 Resets
 ------
 
@@ -270,15 +278,18 @@ mbist            115 MHz   40 MHz    0            0         1          in use
   ``scan_out[c]``. Chain 7 holds the ``adc_clk`` registers and chains 0 to 6
   share the ``clk`` registers. Each chain holds registers of one clock only, so
   there are no lockup latches, and each clock shifts from its own port.
-* In run third-pass the chains are 1,005 flops long (0 to 5), 1,006 (6) and 218
-  (7), and they shifted exactly on the final netlist.
+* In run seventh-pass the chains are 1,005 flops long (0 to 5), 1,006 (6) and
+  218 (7). On the final netlist every chain shifted 2,148 cycles at 25 MHz
+  with no mismatch and no unknown bit.
 * Clock gates take ``scan_en`` on SCE, so they are open during shift.
 * In functional operation the chip must hold ``test_mode``, ``scan_en`` and
   ``mbist_en`` low. The timing models assume that.
-* ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are unknown in a
-  four-state simulation in functional mode, because those chains end on
-  histogram data registers loaded from unwritten macros. A chip-level gate
-  simulation should leave them out.
+* In functional mode each ``scan_out`` follows the last flop of its chain, a
+  data register that can be unknown in a four-state simulation. The four-state
+  check of run seventh-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
+  and ``mbist_fail``, and none was unknown after reset. Which ``scan_out`` bits
+  are unknown with this layout's chains was not measured. A chip-level gate
+  simulation should therefore leave every ``scan_out`` out in functional mode.
 
 Memory BIST
 -----------
@@ -304,9 +315,9 @@ The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
 
 * ``clk`` runs at 115 MHz, with ``scan_en`` and ``test_mode`` low and
   ``rst_n`` released.
-* In run third-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
-  ``mbist_en`` (about 160 us), in the MBIST check on the final netlist. The
-  March takes 3 x 512 x 12 = 18,432 of them.
+* In run seventh-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
+  ``mbist_en`` (about 160 us), with ``mbist_fail`` low, in the MBIST check on
+  the final netlist. The March takes 3 x 512 x 12 = 18,432 of them.
 * ``mbist_done`` stays high while ``mbist_en`` is high. ``mbist_fail`` and the
   per-macro bits of ``MBIST_STATUS`` are sticky until the next run starts.
 * Registers stay accessible during the test, but pulses are not logged, log
@@ -335,6 +346,10 @@ File                        View                                  Use
 ``dfs_detector.sdc``        constraints of mode func              flat timing, the block's own constraints
 =========================== ===================================== =========================================
 
+The abstract of run seventh-pass was read back against the final database. Its
+L, its obstructions (OVERLAP and the seven routing layers, none in the notch),
+its 131 signal pins and its ten TopMetal2 taps all match.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -350,6 +365,11 @@ Timing models
 * Output arcs are tables over the load, and the SDC's loads are not in them.
 * The Liberty area is not the area of the L. The outline is taken from the
   abstract.
+
+In run seventh-pass each model was timed against the block at its own corner,
+port group by port group (sample bus, register inputs, ``tx_active``, register
+outputs and ``irq``, both checks of each). Every group agreed within 0.001 ns,
+against tolerances of 0.020 to 0.064 ns.
 
 Parasitics
 ~~~~~~~~~~

@@ -105,10 +105,24 @@ Known gaps
 * The discontinuity mark after a full FIFO is not reached, since the FIFO cannot
   fill at 40 MS/s, and the 32-bit timestamp wrap is not simulated. The break
   flag's saturating distance is covered by the gap case.
-* In functional mode ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are
-  unknown in a four-state simulation, because those chains end on histogram
-  data registers loaded from unwritten macros. Such a pin toggles at random in
-  silicon. ``scan_out`` is a test output, so the four-state check leaves it out.
+* In functional mode some ``scan_out`` bits are unknown in a four-state
+  simulation where a chain ends on histogram data registers loaded from
+  unwritten macros (bits 0, 1 and 6 in run fourth-pass; not measured again on
+  later layouts, whose chains end on other registers). Such a pin toggles at
+  random in silicon. ``scan_out`` is a test output, so the four-state check
+  leaves it out.
+
+On the final netlist
+--------------------
+
+In run seventh-pass every testbench run passed on the synthesized netlist and
+on the final routed netlist under the sign-off command's ``gatesim`` (22 items),
+from three random starts and from all ones, with cells from Liberty and no
+delay. The own checks below added scan shift through all eight chains, memory
+BIST over all ten macros and the four-state reset, also on the final netlist.
+No simulation with back-annotated delays was run; timing of the final netlist
+is covered by static timing with extracted parasitics at each corner. Coverage
+and mutants are measured on the RTL only.
 
 Own netlist and layout checks
 -----------------------------
@@ -121,7 +135,7 @@ and on the sign-off command's output, and ``make handoff`` reads the hand-off
 views back. ``make checks-bad``, ``make check-own-bad``, ``make handoff-lef-bad``
 and ``make handoff-check-bad`` show each of them failing on a bad input from
 ``tests/cases``. ``make signoff`` runs all of them after the command. Results
-are from run fourth-pass.
+are from run seventh-pass, the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +150,8 @@ are from run fourth-pass.
        inputs are caught
    * - ``check-mbist``
      - runs MBIST and reads ``MBIST_STATUS``
-     - pass, no fail; a stuck bit in bank 5 or in log word 1 sets its bit
+     - pass, done after 18,438 cycles with no fail; a stuck bit in bank 5 or
+       in log word 1 sets its bit
    * - ``check-xprop``
      - four-state reset, then idle traffic and register reads
      - pass, reg_ack, irq, mbist_done and mbist_fail never unknown; an unreset
@@ -146,23 +161,24 @@ are from run fourth-pass.
        1.25 times the current, against 70% of half the LEF DC limit; the worst
        strap of each grid layer, rail, via array of each cut layer and net, with
        its position and whether it lies in the dense band at the inner corner
-     - pass, worst 0.907 of the limit on a VSS Metal1 rail at (1756.48, 461.16),
+     - pass, worst 0.543 of the limit on a VSS Metal1 rail at (422.94, 899.64),
        in the dense band; an over-limit rail and an unreadable line are caught
    * - ``check-clock-width``
      - every clock net whose loads are all clock buffers carries the rule and
        is routed at twice the layer width or more, except within 2.5 um of its
        pins, where the router tapers it; a segment that the taper regions of
        two pins cover together counts as taper
-     - pass
+     - pass, 949 nets, tapers at most 2.10 um from a pin; a narrowed trunk
+       segment is caught
    * - ``check-utilization``
      - (standard cells + macros) / L core on the routed layout, held to 53%
        within 0.5 points
-     - fail, 52.49%; extra and missing cells are caught
+     - pass, 53.39%; extra and missing cells are caught
    * - ``check-clock-slew``
      - slew at every clock-tree pin against the SDC's clock-path limit, one
        session for each mode and corner
-     - fail, 1.05 ns at slow behind one clock gate whose subtree root was moved
-       away from it, 0.31 ns in one gated subtree
+     - pass, worst 0.186 ns at slow (``clock_split_buffer_15/A``); a slow
+       subtree root is caught
    * - ``handoff-lef``
      - the abstract's outline, OVERLAP and obstructions on the L, the free notch,
        pins on their faces and layers, five TopMetal2 taps a rail
@@ -186,6 +202,6 @@ Choices in the EM check, written down because they decide its figure:
   errs low.
 * Segments that lie wholly inside a cell's or a macro's own pins are counted
   but not judged, since they are the kit's cell layout and not the grid
-  (worst 1.041 of the limit in run fourth-pass, on a VDD cell pin at (474.94, 782.95)).
+  (worst 0.726 of the limit in run seventh-pass, on a VDD cell pin at (380.12, 1144.60)).
 * Via current is summed over each via array and divided by its cuts, against
   the kit's limit for one cut.

@@ -128,3 +128,33 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck 0 markers
      - 1,190,568
      - ``fifth_pass.rst``
+   * - upper-nets-trial
+     - dd1a9d6 with a trial step, tree stage alone
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - see record
+     - ``upper_nets_trial.rst``
+   * - sixth-pass
+     - dd1a9d6, resumed at the ECO with the stages of 77d4e65
+     - GDS, whole sign-off run, own checks, views
+     - +0.099
+     - 0.00
+     - +0.062
+     - 0
+     - main deck 0 markers
+     - 1,188,305
+     - ``sixth_pass.rst``
+   * - seventh-pass
+     - 849dfbe to 9d861c8, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off run, own checks, views, record, release
+     - +0.094
+     - 0.00
+     - +0.065
+     - 0
+     - main deck 0 markers
+     - 1,188,697
+     - ``seventh_pass.rst``

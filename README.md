@@ -11,28 +11,30 @@ millisecond against eight programmed radar types, and a match raises `irq`. The
 core runs at 115 MHz. A register port programs the block and reads the log, and
 memory BIST, full scan and clock gating are built in.
 
-![Routed layout of the L, clock-leaves](runs/layout.png)
+![Routed layout of the L, run seventh-pass](runs/layout.png)
 
-The picture is the routed database of run clock-leaves (commit 7a7088d less its
-last tree step): the log pair in the southwest corner, the eight histogram banks in two rows in
-the south leg, the filter bank and FFT in the northwest quadrant, and the notch
-left for the ADC.
+The picture is the routed layout of run seventh-pass, from which release 1.0
+is built: the log pair in the southwest corner, the eight histogram banks in
+two rows in the south leg, the filter bank and FFT in the northwest quadrant,
+and the notch left for the ADC.
 
 ## Status
 
-The design is **not signed off**. The latest layout is run clock-leaves (the
-53% outline of run fourth-pass, rebuilt from the clock tree on), checked by the
-sign-off command with every check but the kit's extra DRC rules (a development
-configuration, so that a run takes 20 minutes; the project's configuration runs
-them): `SIGNOFF OPEN`, 27 checks passed, among them routing, DRC of the main
-deck, LVS, parasitics and setup and hold in every mode and corner. Its misses
-stand in `signoff/pending`: one pin at 320 fF against 300 fF, 4 clock pins at up
-to 160 ps at typical against 150 ps, the own clock-path slew, clock-net width
-and utilization checks, and `runs/signoff.csv`, which is to be written from the
-layout that passes. The records are `runs/fourth_pass.rst` and
-`runs/clock_leaves.rst`. The flow at the head of `main` adds one tree step that
-has not been routed yet, and no `make signoff` from a clean checkout has run on
-this flow; the last one was run third-pass.
+Release 1.0 is the layout of run seventh-pass, built by `make signoff` from a
+clean checkout of commit 849dfbe. The checkout was moved forward during the
+run, each time before the first stage that the newer commit changed (the ECO,
+the antenna stage, the clock-width check and the pending list), so every stage
+ran once from an empty `build/` with the scripts of commit 9d861c8. The
+sign-off command gave `SIGNOFF OPEN` with 29 checks passed and only `record`
+open, since `runs/signoff.csv` did not exist yet. Every own check passed, and
+the hand-off views were built and read back. `runs/signoff.csv` was then
+written with `--record` from that layout, and the release run on the same
+layout gave RELEASE_VERDICT. The record is `runs/seventh_pass.rst`.
+
+The design is RELEASE_STATE. `signoff/pending` lists nothing. The kit's extra
+DRC rules are left out of the configuration, as the release bar does above
+10,000 cells, and were not run on this layout (`make drc-extra` runs them, in
+about three hours).
 
 RTL freeze is declared: the RTL stands as at commit 539bf54, and a later change
 needs a reason from a report, a review or a failing test (specification, RTL
@@ -40,35 +42,35 @@ freeze). There is one level only, so no flat timing across levels is needed.
 
 ## Targets and measured results
 
-Figures are from run fourth-pass (flow of commit 829e584) and run clock-leaves
-(commit 7a7088d less its last tree step), as named.
+Every figure is from run seventh-pass (commit 9d861c8), from the sign-off
+command unless the row names an own check.
 
-| Target (specification) | Measured | Run, commit |
-|---|---|---|
-| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.178 ns, every mode and corner passes (fourth-pass +0.189) | clock-leaves, 7a7088d |
-| hold at slow and fast, 50 ps uncertainty | +0.046 ns; no scan input misses (fourth-pass +0.088) | clock-leaves, 7a7088d |
-| ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings, constrained and exceptions pass; the resets are timed by the maximum delay alone | fourth-pass, 829e584 |
-| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | 8 chains shift exactly on the final netlist (own check) | fourth-pass, 829e584 |
-| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns | sdc and constrained pass in every mode | fourth-pass, 829e584 |
-| modes func, shift, mbist | timed in all three at slow, typical and fast | fourth-pass, 829e584 |
-| die box at most 5,870,000 um2 | 5,848,200 um2 (3033.6 x 1927.8 um), goal passes | fourth-pass, 829e584 |
-| routing, antennas, placement, grid, macros, LVS | all pass; 0 opens of 72,643 nets | fourth-pass, 829e584 |
-| DRC (kit deck, no waiver) | main deck: no marker; the extra rules were not run on these layouts | fourth-pass, 829e584; clock-leaves, 7a7088d |
-| utilization 53% of the routed L (held to 52.5 to 53.5%) | 53.82%, fail (cells 1,206,518 um2, macros 1,009,153 um2, L core 4,116,774 um2); fourth-pass 52.49% | clock-leaves, 7a7088d |
-| signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes | fourth-pass, 829e584 |
-| static IR drop 1.6% per rail at the peak workload | 0.378% (VDD), 0.411% (VSS), 4.93 mV worst | clock-leaves, 7a7088d |
-| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.759 of the limit, a VSS Metal1 rail at (334.83, 461.16); fourth-pass 0.907 in the dense band (own script) | clock-leaves, 7a7088d |
-| clock nets above the leaf buffers at double width | one Metal2 segment at single width 2.80 um from its pin, fail; fourth-pass passed (own script) | clock-leaves, 7a7088d |
-| clock-pin slew 150 ps at typical (sign-off) | 159.97 ps, 4 of 7,254 pins over, fail (fourth-pass 17 pins) | clock-leaves, 7a7088d |
-| clock-path slew 0.2 ns (SDC) at every corner and mode | 1.04 ns behind one clock gate, 0.31 ns in one gated subtree, fail (own script) | clock-leaves, 7a7088d |
-| pin capacitance and slew within Liberty and SDC limits | slew passes (DIN pins of the log too); 1 pin at 320 fF against 300 fF (fourth-pass 2) | clock-leaves, 7a7088d |
-| no dropped samples at 40 MS/s | 0 dropped in the workload run | fourth-pass, 829e584 |
-| pulse update within 96 cycles | passes (goal) | fourth-pass, 829e584 |
-| bench, coverage, mutants | bench, coverage and mutants pass; the log's MBIST hold-off mutant is now caught | fourth-pass, 829e584 |
-| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 73,790 cells routed; size check passes | clock-leaves, 7a7088d |
-| scan shift and MBIST on the final netlist | pass: 8 chains shift exactly, MBIST passes with no fail, stuck bits caught; four-state reset passes | fourth-pass, 829e584 |
-| hand-off views read back | abstract and timing models pass at slow and fast (every group within 1 ps of the block), bad inputs caught | fourth-pass, 829e584 |
-| power at the peak workload | 73.6 mW (fourth-pass 69.6 mW, plan estimate 35 mW) | clock-leaves, 7a7088d |
+| Target (specification) | Measured |
+|---|---|
+| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.094 ns; every mode and corner passes |
+| hold at slow and fast, 50 ps uncertainty | +0.065 ns at fast; no scan input misses |
+| ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings (287), constrained and exceptions pass; the resets are timed by the maximum delay alone |
+| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | chains of 1,005 (0 to 5), 1,006 and 218 shift exactly on the final netlist (own check) |
+| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns | sdc and constrained pass in every mode; port skew 0.273 ns (clk, at most 0.5) |
+| modes func, shift, mbist | timed in all three at slow, typical and fast |
+| die box at most 5,870,000 um2 | 5,848,174 um2 (3033.6 x 1927.8 um), goal passes |
+| routing, antennas, placement, grid, macros, LVS | all pass; router violations 0, antenna violations 0 |
+| DRC (kit deck, no waiver) | main deck 0 markers; the extra rules were not run |
+| utilization 53% of the routed L (held to 52.5 to 53.5%) | 53.39% (cells 1,188,697 um2, macros 1,009,153 um2, L core 4,116,774 um2), own check |
+| signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes |
+| static IR drop 1.6% per rail at the peak workload | 0.373%, 4.47 mV worst (VDD 4.47 mV at (2727.84, 359.10), VSS 4.46 mV) |
+| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.543 of the limit, a VSS Metal1 rail at (422.94, 899.64) in the dense band; worst strap Metal5 0.373 at (1280.72, 44.70) (own check) |
+| clock nets above the leaf buffers at double width | 949 nets with the rule, 0 narrow segments away from the pins, tapers at most 2.10 um from a pin (own check) |
+| clock-pin slew 150 ps at typical | 49.9 ps, 0 of 7,254 pins over |
+| clock-path slew 0.2 ns (SDC) at every corner and mode | worst 0.186 ns at slow, clock_split_buffer_15/A (own check) |
+| pin capacitance and slew within Liberty and SDC limits | electrical passes, 28 of 28 items |
+| no dropped samples at 40 MS/s | 0 dropped in the workload run |
+| pulse update within 96 cycles | 12 typical, 43 worst (goal passes) |
+| bench, coverage, mutants | bench passes; lines 99.0%, branches 97.1%; mutants 100% caught |
+| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 73,287 cells placed, 59,592 logic cells; size check passes |
+| scan shift and MBIST on the final netlist | pass: MBIST done after 18,438 cycles with no fail, stuck bits caught; four-state reset passes (own checks) |
+| hand-off views read back | abstract and timing models pass at slow and fast (own check) |
+| power at the peak workload | 71.7 mW, 27.8 mW of it clock (plan estimate 35 mW) |
 
 ## Repository
 
