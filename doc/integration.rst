@@ -10,9 +10,9 @@ and limits in the specification (*DFS radar pulse detector*).
 Layout figures are taken from the final layout by ``make report-integration``,
 one report for each corner, and each table below names the run it comes from.
 Every figure is from run seventh-pass, the layout of commit 9d861c8 and of
-release 1.0. The slack and the macro clock lead come from that run's final
-summary, and the scan, BIST and four-state results from the checks that
-sign-off runs on its final netlist.
+release 1.0. The slack is the sign-off command's, the macro clock lead comes
+from that run's final summary, and the scan, BIST and four-state results from
+the checks that ``make signoff`` runs on its final netlist.
 
 Outline
 -------

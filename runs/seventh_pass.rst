@@ -40,8 +40,11 @@ Own checks, all passed::
 
 Every bad input of the own checks was caught, and the hand-off views were built
 and read back. ``runs/signoff.csv`` was then written by ``signoff run
---record`` from this layout, and ``signoff run --release`` was run on it; the
-release verdict is below.
+--record`` from this layout (``SIGNOFF PASS dfs_detector: 29 passed``), and the
+release run on it gave::
+
+  SIGNOFF PASS dfs_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 Exit-criteria figures
 ---------------------
@@ -86,3 +89,15 @@ power at the workload           71.7 mW        71.7 mW
 
 Not run: the kit's extra DRC rules, left out of the configuration as the
 release bar does above 10,000 cells.
+
+Weaknesses
+----------
+
+* The ECO's sibling buffer stands at the centre of the loads it takes, so the
+  parent net gains a wire to it. In run sixth-pass that gave 0.211 ns at one
+  sibling's input against the SDC's 0.2 ns. Here the worst clock-path slew is
+  0.186 ns, 14 ps inside the limit, and a later layout can miss again.
+* The flow's final report reads hold 13 ps lower than the sign-off command
+  (+0.052 against +0.065 ns at fast). The difference was not traced.
+* The run was not one checkout from start to end; see above for the commits
+  and the stages that each one changed.

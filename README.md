@@ -29,12 +29,16 @@ sign-off command gave `SIGNOFF OPEN` with 29 checks passed and only `record`
 open, since `runs/signoff.csv` did not exist yet. Every own check passed, and
 the hand-off views were built and read back. `runs/signoff.csv` was then
 written with `--record` from that layout, and the release run on the same
-layout gave RELEASE_VERDICT. The record is `runs/seventh_pass.rst`.
+layout gave `SIGNOFF PASS dfs_detector: 30 passed` under `--release`, the record
+included. The record is `runs/seventh_pass.rst`.
 
-The design is RELEASE_STATE. `signoff/pending` lists nothing. The kit's extra
+The design is **signed off**: sign-off passes with the release bars and every own
+check passes. `signoff/pending` lists nothing. The kit's extra
 DRC rules are left out of the configuration, as the release bar does above
 10,000 cells, and were not run on this layout (`make drc-extra` runs them, in
-about three hours).
+about three hours). Known weaknesses of this layout are listed in its record:
+clock-path slew stands 14 ps inside its limit, and the ECO's clock-net
+siblings can lengthen their parents' wires.
 
 RTL freeze is declared: the RTL stands as at commit 539bf54, and a later change
 needs a reason from a report, a review or a failing test (specification, RTL
