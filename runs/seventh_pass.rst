@@ -68,6 +68,19 @@ The worst net is VSS (0.543). Static drop is 4.47 mV on VDD at (2727.84,
 maps are ``seventh_pass_vdd_drop.png`` and ``seventh_pass_vss_drop.png``. Clock
 nets above the leaves are at double width everywhere away from the pins.
 
+Clock tree (``make report-clock-tree`` on the final layout)::
+
+  slow  clk      7036 registers  mean 2.380  min 1.966  max 2.809  spread 0.843 ns
+        gated 2.413 (4187 registers behind 141 gates, spread 0.843), ungated 2.331 (2849, spread 0.369)
+        macro lead 0.599 to 0.799 ns over 10 macros
+  slow  adc_clk   218 registers  mean 0.598  min 0.539  max 0.689  spread 0.150 ns
+  fast  clk      7036 registers  mean 1.065  min 0.873  max 1.242  spread 0.368 ns
+  fast  adc_clk   218 registers  mean 0.281  min 0.243  max 0.328  spread 0.086 ns
+  hold cells 1050, none on clock nets
+
+The spread at slow lies behind the clock gates, as in run fifth-pass; the
+ungated registers spread by 0.369 ns.
+
 Before and after
 ----------------
 
