@@ -78,8 +78,10 @@ Clock tree (``make report-clock-tree`` on the final layout)::
   fast  adc_clk   218 registers  mean 0.281  min 0.243  max 0.328  spread 0.086 ns
   hold cells 1050, none on clock nets
 
-The spread at slow lies behind the clock gates, as in run fifth-pass; the
-ungated registers spread by 0.369 ns.
+The spread at slow lies behind the clock gates; the ungated registers spread
+by 0.369 ns. It grew from 0.686 ns in run fifth-pass, where both halves of a
+cloned gate had not yet moved to their own registers. Which gated branch makes
+the difference was not traced, and setup and hold both pass with it.
 
 Before and after
 ----------------
@@ -90,6 +92,7 @@ Figure                          fifth-pass     seventh-pass
 sign-off verdict                FAIL           OPEN (record)
 setup at slow                   +0.055 ns      +0.094 ns
 hold                            +0.083 ns      +0.065 ns
+clk spread at slow (final)      0.686 ns       0.843 ns
 worst clock pin at typical      369.4 ps       49.9 ps
 worst pin slew (electrical)     2.843 ns       passes
 antenna violations              1              0
