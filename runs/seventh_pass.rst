@@ -79,9 +79,10 @@ Clock tree (``make report-clock-tree`` on the final layout)::
   hold cells 1050, none on clock nets
 
 The spread at slow lies behind the clock gates; the ungated registers spread
-by 0.369 ns. It grew from 0.686 ns in run fifth-pass, where both halves of a
-cloned gate had not yet moved to their own registers. Which gated branch makes
-the difference was not traced, and setup and hold both pass with it.
+by 0.369 ns. It grew from 0.686 ns in run fifth-pass. Between the two runs the
+cloned gates moved to their own registers, the clock buffers were spread over
+the rails and the ECO added clock-net siblings; which of these moved the gated
+branches was not traced. Setup and hold both pass with it.
 
 Before and after
 ----------------
