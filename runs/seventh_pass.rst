@@ -46,6 +46,10 @@ release run on it gave::
   SIGNOFF PASS dfs_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
   note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
+``make signoff`` was then run again in the same checkout at commit 958b082,
+every stage skipped as its inputs were unchanged: ``SIGNOFF PASS dfs_detector:
+30 passed``, ``own checks: 7 passed, 0 failed``, exit status 0.
+
 Exit-criteria figures
 ---------------------
 

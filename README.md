@@ -30,7 +30,10 @@ open, since `runs/signoff.csv` did not exist yet. Every own check passed, and
 the hand-off views were built and read back. `runs/signoff.csv` was then
 written with `--record` from that layout, and the release run on the same
 layout gave `SIGNOFF PASS dfs_detector: 30 passed` under `--release`, the record
-included. The record is `runs/seventh_pass.rst`.
+included. `make signoff` was then run again in the same checkout at commit
+958b082, with every stage reused since its inputs were unchanged: `SIGNOFF PASS
+dfs_detector: 30 passed`, own checks 7 passed and 0 failed, exit status 0. The
+record is `runs/seventh_pass.rst`.
 
 The design is **signed off**: sign-off passes with the release bars and every own
 check passes. `signoff/pending` lists nothing. The kit's extra
