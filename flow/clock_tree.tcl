@@ -187,6 +187,89 @@ puts "$far_gates clock gates moved to their subtree roots"
 detailed_placement
 repair_clock_nets
 
+# ROOT WIRES
+# repair_clock_nets buffers the wire from each clock pin to its root at the tool's own length
+# (1,435 um, from the slew limit on the placement estimate), which left 1,140 um between a
+# buf_16 and the clk root buffer: 0.207 ns at slow after the first detailed route and 0.210 ns
+# at sign-off (run ninth-pass and its ECO trial). A shorter length there buffers 45 nets inside
+# the tree as well, so the nets from the pins down to the roots are walked here instead. A load
+# farther than CTS_ROOT_WIRE from its driver gets a chain of root buffers at even steps towards
+# it, and each other load of the net moves to the node of that chain nearest to it, so that a
+# load on the way gains no wire. The walk goes on through the chain buffers that repair added.
+set root_master [[ord::get_db] findMaster $::CTS_ROOT_BUF]
+set root_wire [expr {round($::CTS_ROOT_WIRE * $dbu)}]
+set repeaters 0
+proc pin_xy {it} { return [lrange [$it getAvgXY] 1 2] }
+foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
+    set net [[$block findBTerm $port] getNet]
+    while {$net ne ""} {
+        set driver [$block findBTerm $port]
+        foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
+        if {[$driver getName] eq $port} {
+            set box [$driver getBBox]
+            set dxy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+            set dxy [pin_xy $driver]
+        }
+        set loads {}
+        foreach it [$net getITerms] {
+            if {[$it isInputSignal] && [[[$it getInst] getMaster] getName] ne $::ANTENNA_DIODE} { lappend loads $it }
+        }
+        # the farthest load sets the chain
+        set far ""
+        set far_d 0
+        foreach it $loads {
+            lassign [pin_xy $it] x y
+            set d [expr {abs($x - [lindex $dxy 0]) + abs($y - [lindex $dxy 1])}]
+            if {$d > $far_d} { set far $it; set far_d $d }
+        }
+        set next ""
+        if {$far_d > $root_wire} {
+            set steps [expr {int(ceil(double($far_d) / $root_wire))}]
+            lassign $dxy x0 y0
+            lassign [pin_xy $far] x1 y1
+            set nodes [list [list $net $x0 $y0]]
+            set feed $net
+            for {set k 1} {$k < $steps} {incr k} {
+                set x [expr {$x0 + ($x1 - $x0) * $k / $steps}]
+                set y [expr {$y0 + ($y1 - $y0) * $k / $steps}]
+                set buf [odb::dbInst_create $block $root_master root_wire_buffer_$repeaters]
+                set out [odb::dbNet_create $block root_wire_net_$repeaters]
+                incr repeaters
+                $out setSigType CLOCK
+                [$buf findITerm A] connect $feed
+                [$buf findITerm X] connect $out
+                $buf setLocation $x $y
+                $buf setPlacementStatus PLACED
+                lappend nodes [list $out $x $y]
+                set feed $out
+            }
+            foreach it $loads {
+                lassign [pin_xy $it] x y
+                set best ""
+                set best_d ""
+                foreach node $nodes {
+                    lassign $node n nx ny
+                    set d [expr {abs($x - $nx) + abs($y - $ny)}]
+                    if {$best_d eq "" || $d < $best_d} { set best $n; set best_d $d }
+                }
+                if {$best ne $net} {
+                    $it disconnect
+                    $it connect $best
+                }
+            }
+            puts [format "root wire %s: %.0f um to %s, %d buffers" [$net getName] [expr {$far_d / double($dbu)}] \
+                [[$far getInst] getName] [expr {$steps - 1}]]
+        }
+        # on along a buffer that repair put on the wire to the root
+        foreach it $loads {
+            if {[string match wire* [[$it getInst] getName]]} { set next [[[$it getInst] findITerm X] getNet] }
+        }
+        set net $next
+    }
+}
+puts "$repeaters buffers on the wires from the clock pins to their roots"
+
 # SPLITS
 # Loads of a clock net split by position into groups, each under one more buffer at its
 # centre; the groups follow the longer side of the loads' box.

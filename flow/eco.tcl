@@ -13,9 +13,16 @@ set block [ord::get_db_block]
 # stage. They are read onto the database that route started from, which has the same nets:
 # a detailed route of an already routed block broke nets with a non-default rule (275 opens
 # in the third pass), so the repairs go in before the one detailed route that is kept.
-# The antenna diodes of the first route are not in this database and their pins are skipped.
-read_spef -corner slow [dfs_file 10_route_slow.spef]
-read_spef -corner fast [dfs_file 10_route_fast.spef]
+# The antenna diodes of the first route are not in this database. The timer dropped the wires
+# of every net whose parasitics name one, so the root clock net read 0.062 ns of slew at slow
+# here against 0.207 ns on the routed database, and escaped the slew repair below (run
+# ninth-pass). The diodes' pins are read as nodes of their nets' wires instead.
+foreach corner {slow fast} {
+    lassign [dfs_spef_without [dfs_file 10_route_$corner.spef] [list $::ANTENNA_DIODE] \
+        [dfs_file 10_route_${corner}_eco.spef]] spef count
+    puts "$corner parasitics: $count diode pins read as wire nodes"
+    read_spef -corner $corner $spef
+}
 
 file mkdir [dfs_file reports]
 set rpt [dfs_file reports/11_eco.txt]
@@ -36,8 +43,10 @@ puts [dfs_slack_table]
 # of its loads it read 0.267 ns at its own input behind a buf_16 parent (run eighth-pass), and
 # 0.235 ns behind a buf_8 parent whose net it took from 182 to 1,256 um (run ninth-pass). So
 # the sibling stands halfway between the buffer it relieves and the centre of its loads, and
-# a parent smaller than ECO_CLOCK_PARENT takes that cell.
-dfs_setting ECO_CLOCK_SLEW 0.18   ;# ns at slow, against the SDC's 0.2
+# a parent smaller than ECO_CLOCK_PARENT takes that cell. The ECO's own route moved such a net
+# from 0.166 to 0.201 ns at slow, with no change to it (run ninth-pass and its ECO trial),
+# while the others moved by 0.03 ns at most: the margin is 0.05 ns.
+dfs_setting ECO_CLOCK_SLEW 0.15   ;# ns at slow, against the SDC's 0.2
 set ::ECO_CLOCK_PARENT sg13g2_buf_16
 set parent_master [[ord::get_db] findMaster $::ECO_CLOCK_PARENT]
 global_route -start_incremental

@@ -149,6 +149,7 @@ dfs_setting CTS_SIZE_SPAN 300.0        ;# um, half perimeter of a net above the 
 dfs_setting CTS_CLUSTER_SIZE     8
 dfs_setting CTS_CLUSTER_DIAMETER 60.0    ;# um
 dfs_setting CTS_BUF_DISTANCE     300.0   ;# um
+dfs_setting CTS_ROOT_WIRE        500.0   ;# um, longest wire between repeaters from a clock pin to its root
 set ::STATIC_INPUTS {scan_en test_mode mbist_en}   ;# under case analysis in func
 # Macro clocks: the four clock pins of a macro on one net, driven by a buffer beside the pins,
 # which a feed buffer at the tap drives; the tap is where the macro ends up this far ahead of

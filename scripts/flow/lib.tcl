@@ -382,3 +382,51 @@ proc dfs_slack_table {} {
     }
     return $text
 }
+
+# A copy of the parasitics SPEF in which the pins of cells that the database lacks become
+# internal nodes of their nets, so that the timer keeps those nets' wires: OpenSTA drops the
+# wires of a net whose SPEF names a missing instance, and times its loads as if unwired.
+# Returns the copy's path and the number of pins turned into nodes; fails on a line it
+# cannot read.
+proc dfs_spef_without {spef masters copy} {
+    set f [open $spef]
+    set lines [split [read $f] \n]
+    close $f
+    set nodes {}
+    set net ""
+    set index 900000000
+    foreach line $lines {
+        if {[string match {\*D_NET *} $line]} {
+            set net [lindex $line 1]
+        } elseif {[string match {\*I *} $line]} {
+            if {![regexp {^\*I (\S+) [IOB] .*\*D (\S+)\s*$} $line -> pin master]} {
+                dfs_fail "$spef: cannot read the connection '$line'"
+            }
+            if {$master in $masters} {
+                if {$net eq ""} { dfs_fail "$spef: connection '$line' outside a net" }
+                dict set nodes $pin "$net:[incr index]"
+            }
+        }
+    }
+    set out {}
+    foreach line $lines {
+        if {[string match {\*I *} $line] && [dict exists $nodes [lindex $line 1]]} continue
+        if {[string match {[0-9]*} $line]} {
+            set words [split $line " "]
+            set changed 0
+            for {set i 1} {$i < [llength $words]} {incr i} {
+                set word [lindex $words $i]
+                if {[dict exists $nodes $word]} {
+                    lset words $i [dict get $nodes $word]
+                    set changed 1
+                }
+            }
+            if {$changed} { set line [join $words " "] }
+        }
+        lappend out $line
+    }
+    set f [open $copy w]
+    puts -nonewline $f [join $out \n]
+    close $f
+    return [list $copy [dict size $nodes]]
+}
