@@ -93,7 +93,12 @@ Stages
   the mean at the slow corner gets buffers ahead of its clock pin. Each macro
   gets its own clock net, driven by a buffer beside its pins and tapped on the
   tree where it lands 0.5 to 0.8 ns ahead of the earlier of the mean register
-  arrival and its own launching registers' arrival, at the slow corner. Clock
+  arrival and its own launching registers' arrival, at the slow corner. The wire
+  from each clock pin to its root buffer is buffered with ``buf_16`` at most
+  500 um apart, each load of such a net hanging on the nearest buffer of the
+  chain: the tool's own repeater length (1,435 um) left 1,140 um between a
+  ``buf_16`` and the ``clk`` root, 0.210 ns at slow at sign-off (run
+  ninth-pass and its ECO trial). Clock
   buffers are then kept apart on the Metal1 rails. A rail takes at most 16
   drive units of clock buffers (``buf_2`` to ``buf_16`` count 1, 2, 4 and 8)
   in half a strap pitch, and a buffer beyond that moves two rows or more away,
@@ -125,11 +130,20 @@ Stages
   a session that writes no database, since extraction drops the router's
   patches.
 * The ECO stage reads those parasitics onto the global-routed database that the
-  first detailed route started from. A clock net driven by a buffer whose loads
-  read over 0.18 ns at slow gets a sibling buffer on the same input net, which
-  takes the farther half of the loads, because the tree stage's estimate of
-  the nets above the leaves does not tell which of them will miss the SDC's
-  0.2 ns (run upper-nets-trial). The stage then repairs slew, capacitance, setup and hold
+  first detailed route started from. That database has none of the first
+  route's antenna diodes, and the timer drops every wire of a net whose
+  parasitics name a missing cell, so the diodes' pins are read as nodes of
+  their nets' wires in a copy of each SPEF: without that, the ``clk`` root net
+  read 0.062 ns of slew at slow in the ECO against 0.207 ns on the routed
+  database (run ninth-pass), and escaped the repair. A clock net driven by a
+  buffer whose loads read over 0.15 ns at slow gets a sibling buffer on the
+  same input net, which takes the farther half of the loads, because the tree
+  stage's estimate of the nets above the leaves does not tell which of them
+  will miss the SDC's 0.2 ns (run upper-nets-trial). The sibling stands halfway
+  between the buffer that it relieves and its loads, and a parent smaller than
+  ``buf_16`` takes that cell. The margin of 0.05 ns is what the ECO's own route
+  moved one untouched net (0.166 to 0.201 ns at slow, run ninth-pass and its
+  ECO trial). The stage then repairs slew, capacitance, setup and hold
   against them, then slew and capacitance again behind the new hold cells. A
   driver whose net is still over the capacitance margin, or whose loads on a
   net over 50 fF are still over the slew margin, then takes the next stronger
