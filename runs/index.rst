@@ -198,3 +198,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck 0 markers
      - 1,118,641
      - ``ninth_pass.rst``
+   * - root-wires-trial
+     - 9b496e0
+     - global route, from run ninth-pass's placement
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0
+     - not run
+     - see record
+     - ``root_wires_trial.rst``
