@@ -201,9 +201,9 @@ corners at the stage reached. Area is standard-cell area at that stage.
    * - root-wires-trial
      - 9b496e0
      - global route, from run ninth-pass's placement
+     - met
      - 0.000
-     - 0.000
-     - 0.000
+     - met
      - 0
      - not run
      - see record
