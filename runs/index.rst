@@ -208,3 +208,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - not run
      - see record
      - ``root_wires_trial.rst``
+   * - hold-probe
+     - 0e90233 (run ninth-pass's layout)
+     - final database, in-memory removals
+     - +0.046
+     - 0.000
+     - +0.082
+     - 0
+     - not run
+     - see record
+     - ``hold_probe.rst``
