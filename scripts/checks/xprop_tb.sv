@@ -56,7 +56,8 @@ module xprop_tb;
 
   // CONTROL OUTPUTS
   // scan_out is left out: in functional mode it shows the last flop of each chain, which is
-  // a data register (chains 0, 1 and 6 end on histogram data loaded from unwritten macros).
+  // a data register, which can hold histogram data loaded from unwritten macros. Which chain
+  // ends where follows each layout's stitching.
   wire [SIGNALS-1:0] control = {mbist_fail, mbist_done, irq, reg_ack};
   string             names [0:SIGNALS-1];
   int                unknown [0:SIGNALS-1];
