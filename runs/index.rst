@@ -218,3 +218,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - not run
      - see record
      - ``hold_probe.rst``
+   * - tenth-pass
+     - 9b496e0
+     - make signoff, clean checkout; record and release runs
+     - +0.097
+     - 0.000
+     - +0.075
+     - 0
+     - main deck 0 markers
+     - 1,118,750
+     - ``tenth_pass.rst``

@@ -1,0 +1,99 @@
+tenth-pass: release run of 1.1
+==============================
+
+Commit 9b496e0 was built by ``make signoff`` in a fresh clone with an empty
+``build/``, on eight threads, from synthesis to the hand-off views, and the
+checkout was not moved during the run. It is commit 0e90233 of run ninth-pass
+with the ECO fixes of commit 017de47 (nets into macros searched against the
+SRAM pins' slew limit, ECO siblings halfway with a ``buf_16`` parent) and the
+fixes of run root-wires-trial (root wire buffers every 500 um, first-route
+diodes read as wire nodes in the ECO, siblings above 0.15 ns). The flow took
+1 h 23 min, 25 min of it in the first detailed route and 34 min in the ECO,
+while the kit's extra DRC rules ran on run ninth-pass's GDS.
+
+Flow figures (``reports/final_summary.txt``)::
+
+  clk register arrival  slow 2.581 to 3.503 ns (mean 3.117, spread 0.922)
+                        fast 1.144 to 1.507 ns (mean 1.351, spread 0.362)
+  cells 73459 (1118750 um2, 290 antenna diodes), fill 422758, macros 1009153 um2
+  L core 4016309 um2, utilization (cells + macros) / core 53.0%
+  global route overflow 0, router violations 0, antenna violations 0
+  root wire net39233: 1151 um to clkbuf_0_clk, 2 buffers
+  ECO: 7 clock nets split by a sibling (0.162 to 0.366 ns at slow on the first route)
+
+Sign-off, as ``make signoff`` ran it::
+
+  SIGNOFF FAIL dfs_detector (not signed off): 28 passed; failed: electrical; open: record
+  fail pending/slew/*: nothing fails under the pending row dfs_detector:electrical:slew/*: remove the row
+  power_mw=47.61 clock_power_mw=13.14 setup_slack_ns=0.0973 hold_slack_ns=0.0746
+  ir_drop_pct=0.3055 (3.67 mV)  port_skew_ns=0.318  clock_skew_ns=0.922  die_area_um2=5709873
+
+Every electrical item passed (28 of 28). The check failed only on the pending
+row of run ninth-pass, which had nothing left under it, and ``record`` stayed
+open on release 1.0's figures. Both power goals pass: 47.6 mW against 54 and
+13.1 mW of clock against 15.
+
+Own checks, 7 of 7 passed with every bad input caught: scan shift through every
+chain, MBIST and the four-state reset on the final netlist; EM (worst 0.544, a
+VDD Metal1 rail at (628.86, 457.38); worst strap Metal5 0.232 at
+(2416.31, 45.90); worst via arrays Via1 to Via4 0.122 at (2175.04, 461.16),
+TopVia2 0.153 at (2428.04, 2.77)); clock width (0 narrow segments away from the
+pins); utilization 52.98%; clock-path slew in every mode at slow, typical and
+fast (worst 0.168 ns at slow on ``clock_split_buffer_619/A``, 0.141 ns at
+typical). The hand-off views were written and read back.
+
+Power by class (``make report-power``), in mW:
+
+====================================== ============ ============ ============
+Class                                  Release 1.0  ninth-pass   tenth-pass
+====================================== ============ ============ ============
+clock buffers (all places in the tree) 27.52        12.67        12.77
+clock gates                            0.31         0.37         0.37
+registers behind a gate                4.51         6.82         6.82
+registers, ungated                     16.09        7.18         7.18
+macros                                 13.84        13.82        13.82
+hold cells                             0.16         0.10         0.10
+repair buffers                         2.26         1.67         1.67
+other logic                            7.05         4.87         4.88
+total                                  71.73        47.50        47.61
+====================================== ============ ============ ============
+
+Clock buffers by cell are 2,006 ``sg13g2_buf_4`` (4.55 mW), 627 ``buf_8``
+(4.05 mW) and 272 ``buf_16`` (4.16 mW). 5,687 ``clk`` registers are behind a
+gate and 1,363 are not (4,187 and 2,849 in release 1.0). The RTL is that of run
+eighth-pass, whose gated bits are open 14.8% of the workload window (gate
+activity script). Hold cells are 795 (1,050 in release 1.0).
+
+Clock tree (``make report-clock-tree``), ``clk`` at slow: mean 3.117 ns,
+spread 0.922 ns. The ungated registers hang on the balancing buffer
+``delaybuf_125_clk`` beside the first root wire buffer (mean 3.099 ns); the
+gated ones on the second (mean 3.121 ns). The early end is again
+``u_search.u_sum_gate`` (197 registers, 2.782 ns) and the banks' pipeline gates
+(2.80 ns), the late end the FFT work entries (3.42 to 3.43 ns). At fast the
+mean is 1.351 ns and the spread 0.362 ns. The two ``buf_16`` on the root wire
+add about 0.12 ns to run ninth-pass's insertion at slow. The aims of a mean no
+later than release 1.0's 2.38 ns and a spread of 0.5 ns are not met.
+
+Record
+------
+
+With the pending list emptied (commit cc0438b, flow inputs unchanged),
+``signoff run --record`` on this layout wrote ``runs/signoff.csv`` (committed
+in bac61d3)::
+
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dfs_detector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release
+-------
+
+``signoff run --release`` on the same layout at commit bac61d3 (the record
+committed, flow inputs unchanged)::
+
+  PASS  goals        5 of 5 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS dfs_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is this layout. The hand-off views of ``make signoff`` were read
+back by their own checks (abstract, and each timing model against the block
+at its corner), and the integration notes take their figures from this run.

@@ -11,39 +11,30 @@ millisecond against eight programmed radar types, and a match raises `irq`. The
 core runs at 115 MHz. A register port programs the block and reads the log, and
 memory BIST, full scan and clock gating are built in.
 
-![Routed layout of the L, run seventh-pass](runs/layout.png)
+![Routed layout of the L, run tenth-pass](runs/layout.png)
 
-The picture is the routed layout of run seventh-pass, from which release 1.0
+The picture is the routed layout of run tenth-pass, from which release 1.1
 is built: the log pair in the southwest corner, the eight histogram banks in
 two rows in the south leg, the filter bank and FFT in the northwest quadrant,
 and the notch left for the ADC.
 
 ## Status
 
-**Release 1.0 remains the signed-off release.** It is the layout of run
-seventh-pass, built by `make signoff` from a clean checkout of commit 849dfbe
-moved forward during the run to the scripts of commit 9d861c8, and its release
-run gave `SIGNOFF PASS dfs_detector: 30 passed` under `--release` with every own
-check passing (record `runs/seventh_pass.rst`, tag `release-1.0` on commit
-958b082). The hand-off views and the integration notes are those of release
-1.0.
+**Release 1.1 is signed off.** It recovers power at the same function and
+targets as release 1.0, with the power goals of at most 54 mW and 15 mW of
+clock in the sign-off configuration. It adds clock gates taken from each
+register's load condition (specification, RTL freeze), sizes the clock buffers
+by their loads, and shrinks the L to keep 53% utilization (specification,
+Floorplan). Its layout is run tenth-pass, built by `make signoff` from a clean
+checkout of commit 9b496e0, not moved during the run. On that layout
+`signoff run --record` gave `SIGNOFF PASS dfs_detector: 29 passed` and wrote
+`runs/signoff.csv`, and `signoff run --release` gave SIGNOFF PASS, with every
+own check passing (record `runs/tenth_pass.rst`). The tag `release-1.1` marks
+the commit that holds that record, whose flow inputs are those of 9b496e0. The
+hand-off views are rebuilt from that layout and the integration notes take its
+figures. The kit's extra DRC rules are recorded in `runs/tenth_pass.rst`.
 
-Release 1.1 recovers power at the same function and targets, with the power
-goals of at most 54 mW and 15 mW of clock in the sign-off configuration. It
-adds clock gates taken from each register's load condition (specification,
-RTL freeze), sizes the clock buffers by their loads, and shrinks the L to keep
-53% utilization (specification, Floorplan). It is **not signed off** and not
-released. Its candidate, run ninth-pass, was built by `make signoff` from a
-clean checkout of commit 0e90233, not moved during the run. It met both power
-goals (47.5 mW, 13.0 mW of clock) and the utilization, EM, IR and timing
-targets, but sign-off gave `SIGNOFF FAIL` on one `electrical` item (a bank's
-`B_MEN` at 0.651 ns against the SRAM pin's 0.595 ns) and the own clock-path
-slew check failed at slow (0.235 ns on an ECO sibling's input). The ECO of
-commit 017de47, tried on that layout, passed the electrical check and cleared
-the siblings, but left the clock root's input at 0.210 ns at slow, so the
-clock-path slew is still open. Both misses stand in `signoff/pending` with
-their figures and causes. The kit's extra DRC rules were not run on a release 1.1 layout. The
-records are `runs/eighth_pass.rst` and `runs/ninth_pass.rst`.
+Release 1.0 (run seventh-pass, tag `release-1.0`) stays buildable from its tag.
 
 RTL freeze is declared: the RTL stands as at commit 539bf54, and a later change
 needs a reason from a report, a review or a failing test (specification, RTL
@@ -51,59 +42,59 @@ freeze). There is one level only, so no flat timing across levels is needed.
 
 ## Release 1.1 against release 1.0
 
-Release 1.0 is run seventh-pass (commit 9d861c8, signed off). The 1.1 column is
-run ninth-pass (commit 0e90233) and is **not signed off**. Figures are the
-sign-off command's unless the row names an own check, and insertion is the
-mean `clk` register arrival.
+Release 1.0 is run seventh-pass (commit 9d861c8) and release 1.1 run
+tenth-pass (commit 9b496e0), both signed off. Figures are the sign-off
+command's unless the row names an own check or the flow report, and insertion
+is the mean `clk` register arrival.
 
-| Figure | Target | Release 1.0 | 1.1 candidate, not signed off |
+| Figure | Target | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| power at the workload | at most 54 mW (goal) | 71.7 mW | 47.5 mW |
-| clock network power | at most 15 mW (goal) | 27.8 mW | 13.0 mW |
-| `clk` insertion at slow, spread | aim: at most 2.38 ns, spread 0.5 ns | 2.380 ns, 0.843 ns | 2.997 ns, 0.870 ns |
-| `clk` insertion at fast, spread | | 1.084 ns, 0.447 ns (flow report) | 1.318 ns, 0.327 ns (flow report) |
-| clock buffers | | 2,779 `buf_16`, 16 `buf_8` | 2,070 `buf_4`, 647 `buf_8`, 251 `buf_16` (run eighth-pass, same rules) |
-| hold cells | | 1,050 | 808 |
-| setup at slow | met | +0.094 ns | +0.046 ns |
-| hold at fast | met | +0.065 ns | +0.082 ns |
-| static IR drop | at most 1.6% | 0.373% | 0.307% |
-| supply EM at 1.25 x peak (own check) | under 1.0 of the derated limit | 0.543 | 0.545 |
-| clock-path slew at slow (own check) | at most 0.2 ns | 0.186 ns | 0.235 ns, **fails** |
-| pin slew and capacitance | Liberty and SDC limits | 28 of 28 | 25 of 28, **fails** (bank 4 `B_MEN`, 0.651 ns) |
+| power at the workload | at most 54 mW (goal) | 71.7 mW | 47.6 mW |
+| clock network power | at most 15 mW (goal) | 27.8 mW | 13.1 mW |
+| `clk` insertion at slow, spread | aim: at most 2.38 ns, spread 0.5 ns | 2.380 ns, 0.843 ns | 3.117 ns, 0.922 ns (aims not met) |
+| `clk` insertion at fast, spread | | 1.084 ns, 0.447 ns (flow report) | 1.351 ns, 0.362 ns (flow report) |
+| clock buffers | | 2,779 `buf_16`, 16 `buf_8` | 2,006 `buf_4`, 627 `buf_8`, 272 `buf_16` |
+| registers behind a clock gate | | 4,187 of 7,036 | 5,687 of 7,050 |
+| hold cells | | 1,050 | 795 |
+| setup at slow | met | +0.094 ns | +0.097 ns |
+| hold at fast | met | +0.065 ns | +0.075 ns |
+| static IR drop | at most 1.6% | 0.373% | 0.306% |
+| supply EM at 1.25 x peak (own check) | under 1.0 of the derated limit | 0.543 | 0.544 |
+| clock-path slew at slow (own check) | at most 0.2 ns | 0.186 ns | 0.168 ns |
 | utilization of the routed L (own check) | 52.5 to 53.5% | 53.39% | 52.98% |
 | die box | at most 5,870,000 um2 | 5,848,174 um2 | 5,709,873 um2 |
 
 ## Targets and measured results
 
-The table is release 1.0's. Every figure is from run seventh-pass (commit 9d861c8), from the sign-off
-command unless the row names an own check.
+Every figure is from run tenth-pass (commit 9b496e0, release 1.1), from the
+sign-off command unless the row names an own check.
 
 | Target (specification) | Measured |
 |---|---|
-| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.094 ns; every mode and corner passes |
-| hold at slow and fast, 50 ps uncertainty | +0.065 ns at fast; no scan input misses |
+| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.097 ns; every mode and corner passes |
+| hold at slow and fast, 50 ps uncertainty | +0.075 ns at fast; no scan input misses |
 | ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings (287), constrained and exceptions pass; the resets are timed by the maximum delay alone |
-| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | chains of 1,005 (0 to 5), 1,006 and 218 shift exactly on the final netlist (own check) |
-| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns | sdc and constrained pass in every mode; port skew 0.273 ns (clk, at most 0.5) |
+| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | chains of 1,007 (0 to 5), 1,008 and 218 shift exactly on the final netlist (own check) |
+| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns | sdc and constrained pass in every mode; port skew 0.318 ns (clk, at most 0.5) |
 | modes func, shift, mbist | timed in all three at slow, typical and fast |
-| die box at most 5,870,000 um2 | 5,848,174 um2 (3033.6 x 1927.8 um), goal passes |
+| die box at most 5,870,000 um2 | 5,709,873 um2 (2997.12 x 1905.12 um), goal passes |
+| power at the peak workload at most 54 mW, clock at most 15 mW | 47.6 mW, 13.1 mW of it clock (goals pass) |
 | routing, antennas, placement, grid, macros, LVS | all pass; router violations 0, antenna violations 0 |
-| DRC (kit deck, no waiver) | main deck 0 markers; the extra rules were not run |
-| utilization 53% of the routed L (held to 52.5 to 53.5%) | 53.39% (cells 1,188,697 um2, macros 1,009,153 um2, L core 4,116,774 um2), own check |
+| DRC (kit deck, no waiver) | main deck 0 markers; the extra rules in `runs/tenth_pass.rst` |
+| utilization 53% of the routed L (held to 52.5 to 53.5%) | 52.98% (cells 1,118,750 um2, macros 1,009,153 um2, L core 4,016,309 um2), own check |
 | signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes |
-| static IR drop 1.6% per rail at the peak workload | 0.373%, 4.47 mV worst (VDD 4.47 mV at (2727.84, 359.10), VSS 4.46 mV) |
-| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.543 of the limit, a VSS Metal1 rail at (422.94, 899.64) in the dense band; worst strap Metal5 0.373 at (1280.72, 44.70) (own check) |
-| clock nets above the leaf buffers at double width | 949 nets with the rule, 0 narrow segments away from the pins, tapers at most 2.10 um from a pin (own check) |
-| clock-pin slew 150 ps at typical | 49.9 ps, 0 of 7,254 pins over |
-| clock-path slew 0.2 ns (SDC) at every corner and mode | worst 0.186 ns at slow, clock_split_buffer_15/A (own check) |
+| static IR drop 1.6% per rail at the peak workload | 0.306%, 3.67 mV worst (VSS at (2199.12, 461.55), VDD 3.30 mV) |
+| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.544 of the limit, a VDD Metal1 rail at (628.86, 457.38); worst strap Metal5 0.232 at (2416.31, 45.90); worst via arrays 0.153 (TopVia2) at (2428.04, 2.77) (own check) |
+| clock nets above the leaf buffers at double width | 965 nets with the rule, 0 narrow segments away from the pins, tapers at most 2.04 um from a pin (own check) |
+| clock-pin slew 150 ps at typical | 77.7 ps, 0 of 7,268 pins over |
+| clock-path slew 0.2 ns (SDC) at every corner and mode | worst 0.168 ns at slow, clock_split_buffer_619/A (own check) |
 | pin capacitance and slew within Liberty and SDC limits | electrical passes, 28 of 28 items |
 | no dropped samples at 40 MS/s | 0 dropped in the workload run |
 | pulse update within 96 cycles | 12 typical, 43 worst (goal passes) |
-| bench, coverage, mutants | bench passes; lines 99.0%, branches 97.1%; mutants 100% caught |
-| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 73,287 cells placed, 59,592 logic cells; size check passes |
+| bench, coverage, mutants | bench passes; lines 99.0%, branches 97.2%; mutants 100% caught |
+| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 73,459 cells placed, 59,586 logic cells; size check passes |
 | scan shift and MBIST on the final netlist | pass: MBIST done after 18,438 cycles with no fail, stuck bits caught; four-state reset passes (own checks) |
 | hand-off views read back | abstract and timing models pass at slow and fast (own check) |
-| power at the peak workload | 71.7 mW, 27.8 mW of it clock (plan estimate 35 mW) |
 
 ## Repository
 
