@@ -195,7 +195,7 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - 0.000
      - +0.082
      - 0
-     - main deck 0 markers
+     - main deck and extra rules 0 markers
      - 1,118,641
      - ``ninth_pass.rst``
    * - root-wires-trial

@@ -86,5 +86,20 @@ a repeater on it, or the root buffer nearer the port, is the next fix. The same 
 after three antenna rounds left one violation, in ``extract_parasitics`` with
 an OpenROAD error (``Invalid method`` on a technology layer), not traced either.
 
-Not run on this layout: the kit's extra DRC rules, and ``signoff run --record``
-and ``--release``, since the run did not pass.
+Not run on this layout: ``signoff run --record`` and ``--release``, since the
+run did not pass.
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` (the configuration with the kit's extra rules, ``signoff
+run --only drc``, four cores beside other runs) on this layout's GDS, the first
+routed layout on the release 1.1 outline, ran 862 KLayout rules against the
+main deck's 590 in 2 h 38 min::
+
+  PASS  drc          3 of 3 items passed, 9482 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
+
+No rule gave a marker, so nothing was fixed. The macros are checked as black
+boxes and density is not checked, as in the main deck.
