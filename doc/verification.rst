@@ -135,7 +135,7 @@ and on the sign-off command's output, and ``make handoff`` reads the hand-off
 views back. ``make checks-bad``, ``make check-own-bad``, ``make handoff-lef-bad``
 and ``make handoff-check-bad`` show each of them failing on a bad input from
 ``tests/cases``. ``make signoff`` runs all of them after the command. Results
-are from run seventh-pass, the layout of release 1.0.
+are from run tenth-pass, the layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ are from run seventh-pass, the layout of release 1.0.
    * - ``check-scan``
      - shifts a pattern through all eight chains with ``test_mode`` and
        ``scan_en`` high
-     - pass, chains of 1,005 (0 to 5), 1,006 and 218 shift exactly; swapped scan
+     - pass, chains of 1,007 (0 to 5), 1,008 and 218 shift exactly; swapped scan
        inputs are caught
    * - ``check-mbist``
      - runs MBIST and reads ``MBIST_STATUS``
@@ -161,24 +161,25 @@ are from run seventh-pass, the layout of release 1.0.
        1.25 times the current, against 70% of half the LEF DC limit; the worst
        strap of each grid layer, rail, via array of each cut layer and net, with
        its position and whether it lies in the dense band at the inner corner
-     - pass, worst 0.543 of the limit on a VSS Metal1 rail at (422.94, 899.64),
-       in the dense band; an over-limit rail and an unreadable line are caught
+     - pass, worst 0.544 of the limit on a VDD Metal1 rail at (628.86, 457.38),
+       outside the dense band; an over-limit rail and an unreadable line are
+       caught
    * - ``check-clock-width``
      - every clock net whose loads are all clock buffers carries the rule and
        is routed at twice the layer width or more, except within 2.5 um of its
        pins, where the router tapers it; a segment that the taper regions of
        two pins cover together counts as taper
-     - pass, 949 nets, tapers at most 2.10 um from a pin; a narrowed trunk
+     - pass, 965 nets, tapers at most 2.04 um from a pin; a narrowed trunk
        segment is caught
    * - ``check-utilization``
      - (standard cells + macros) / L core on the routed layout, held to 53%
        within 0.5 points
-     - pass, 53.39%; extra and missing cells are caught
+     - pass, 52.98%; extra and missing cells are caught
    * - ``check-clock-slew``
      - slew at every clock-tree pin against the SDC's clock-path limit at the
        slow, typical and fast corners, one session for each mode and corner
-     - pass, worst 0.186 ns at slow, 0.160 ns at typical and 0.147 ns at fast,
-       each on ``clock_split_buffer_15/A`` in all three modes; a slow subtree
+     - pass, worst 0.168 ns at slow, 0.141 ns at typical and 0.122 ns at fast,
+       each on ``clock_split_buffer_619/A`` in all three modes; a slow subtree
        root is caught at every corner
    * - ``handoff-lef``
      - the abstract's outline, OVERLAP and obstructions on the L, the free notch,
