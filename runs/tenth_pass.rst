@@ -70,7 +70,8 @@ spread 0.922 ns. The ungated registers hang on the balancing buffer
 gated ones on the second (mean 3.121 ns). The early end is again
 ``u_search.u_sum_gate`` (197 registers, 2.782 ns) and the banks' pipeline gates
 (2.80 ns), the late end the FFT work entries (3.42 to 3.43 ns). At fast the
-mean is 1.351 ns and the spread 0.362 ns. The two ``buf_16`` on the root wire
+mean is 1.351 ns and the spread 0.362 ns. ``adc_clk`` reads a mean of 0.574 ns and a
+spread of 0.126 ns at slow, 0.248 and 0.053 ns at fast. The two ``buf_16`` on the root wire
 add about 0.12 ns to run ninth-pass's insertion at slow. The aims of a mean no
 later than release 1.0's 2.38 ns and a spread of 0.5 ns are not met.
 
