@@ -307,7 +307,8 @@ Findings on release 1.0
      - minor
      - ``make drc-extra`` runs on the first routed layout of release 1.1 and
        on the release GDS.
-     - Recorded in the run records (see each record for what ran).
+     - Runs ninth-pass (first routed layout on the 1.1 outline) and tenth-pass
+       (release GDS): 862 rules, 0 markers on each.
    * - F3
      - The flow's final report read hold at fast 13 ps below sign-off
        (+0.052 against +0.065 ns).

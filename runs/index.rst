@@ -225,6 +225,6 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - 0.000
      - +0.075
      - 0
-     - main deck 0 markers
+     - main deck and extra rules 0 markers
      - 1,118,750
      - ``tenth_pass.rst``

@@ -98,3 +98,16 @@ committed, flow inputs unchanged)::
 Release 1.1 is this layout. The hand-off views of ``make signoff`` were read
 back by their own checks (abstract, and each timing model against the block
 at its corner), and the integration notes take their figures from this run.
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` on this run's GDS, the release GDS of 1.1, on four cores
+beside the record and release runs, ran 862 KLayout rules in 2 h 47 min::
+
+  PASS  drc          3 of 3 items passed, 10020 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
+
+No rule gave a marker, as on run ninth-pass's GDS. The macros are checked as
+black boxes and density is not checked.

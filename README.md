@@ -32,7 +32,7 @@ checkout of commit 9b496e0, not moved during the run. On that layout
 own check passing (record `runs/tenth_pass.rst`). The tag `release-1.1` marks
 the commit that holds that record, whose flow inputs are those of 9b496e0. The
 hand-off views are rebuilt from that layout and the integration notes take its
-figures. The kit's extra DRC rules are recorded in `runs/tenth_pass.rst`.
+figures. The kit's extra DRC rules gave no marker on the release GDS.
 
 Release 1.0 (run seventh-pass, tag `release-1.0`) stays buildable from its tag.
 
@@ -80,7 +80,7 @@ sign-off command unless the row names an own check.
 | die box at most 5,870,000 um2 | 5,709,873 um2 (2997.12 x 1905.12 um), goal passes |
 | power at the peak workload at most 54 mW, clock at most 15 mW | 47.6 mW, 13.1 mW of it clock (goals pass) |
 | routing, antennas, placement, grid, macros, LVS | all pass; router violations 0, antenna violations 0 |
-| DRC (kit deck, no waiver) | main deck 0 markers; the extra rules in `runs/tenth_pass.rst` |
+| DRC (kit deck, no waiver) | main deck (590 rules) 0 markers; the extra rules (862, `make drc-extra`) 0 markers |
 | utilization 53% of the routed L (held to 52.5 to 53.5%) | 52.98% (cells 1,118,750 um2, macros 1,009,153 um2, L core 4,016,309 um2), own check |
 | signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes |
 | static IR drop 1.6% per rail at the peak workload | 0.306%, 3.67 mV worst (VSS at (2199.12, 461.55), VDD 3.30 mV) |
