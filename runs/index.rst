@@ -228,3 +228,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck and extra rules 0 markers
      - 1,118,750
      - ``tenth_pass.rst``
+   * - eleventh-pass
+     - b6bbe04 (tag release-1.1)
+     - make signoff, clean checkout of the tag
+     - +0.097
+     - 0.000
+     - +0.075
+     - 0
+     - main deck 0 markers
+     - 1,118,750
+     - ``eleventh_pass.rst``

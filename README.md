@@ -30,7 +30,10 @@ checkout of commit 9b496e0, not moved during the run. On that layout
 `signoff run --record` gave `SIGNOFF PASS dfs_detector: 29 passed` and wrote
 `runs/signoff.csv`, and `signoff run --release` gave SIGNOFF PASS, with every
 own check passing (record `runs/tenth_pass.rst`). The tag `release-1.1` marks
-the commit that holds that record, whose flow inputs are those of 9b496e0. The
+the commit that holds that record, whose flow inputs are those of 9b496e0, and
+`make signoff` from a clean checkout of the tag gave SIGNOFF PASS (30 passed)
+with every own check passing and the same layout (record
+`runs/eleventh_pass.rst`). The
 hand-off views are rebuilt from that layout and the integration notes take its
 figures. The kit's extra DRC rules gave no marker on the release GDS.
 
