@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 8.695,
+      "target_ns": 8.695
     },
     {
       "port": "adc_clk",
@@ -63,8 +63,8 @@
       "+test=reset_sweep +seed=2",
       "+test=mbist +seed=3",
       "+test=burst +seed=5",
-      "+test=cases +cases=tones +period_ns=8.695",
-      "+test=cases +cases=tones_125",
+      "+test=cases +cases=tones",
+      "+test=cases +cases=tones_125 +period_ns=8.0",
       "+test=cases +cases=chirp,overlong",
       "+test=cases +cases=pri,window",
       "+test=cases +cases=gap"

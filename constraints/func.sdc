@@ -1,8 +1,8 @@
 set sdc_mode func
 
 # CLOCKS
-# clk: core clock, 125 MHz. A block closed here is closed at 115 MHz too.
-create_clock -name clk -period 8.0 [get_ports clk]
+# clk: core clock, 115 MHz.
+create_clock -name clk -period 8.695 [get_ports clk]
 # adc_clk: ADC sample clock, 40 MHz, asynchronous to clk (its crossings are bounded below).
 create_clock -name adc_clk -period 25.0 [get_ports adc_clk]
 

@@ -1,14 +1,15 @@
 set sdc_mode mbist
 
 # CLOCKS
-# clk: core clock, 125 MHz; it also clocks the SRAMs' BIST ports.
-create_clock -name clk -period 8.0 [get_ports clk]
+# clk: core clock, 115 MHz; it also clocks the SRAMs' BIST ports.
+create_clock -name clk -period 8.695 [get_ports clk]
 # adc_clk: ADC sample clock, 40 MHz, asynchronous to clk.
 create_clock -name adc_clk -period 25.0 [get_ports adc_clk]
 
 # MODE
-# Memory BIST mode: the BIST runs, so mbist_en is held high.
-set_case_analysis 1 [get_ports mbist_en]
+# Memory BIST mode: mbist_en is left free, because it rises and falls at the core clock
+# and every register it switches must take the change in the same cycle. This mode
+# therefore times every functional path as well.
 # Memory BIST mode: scan shift off.
 set_case_analysis 0 [get_ports scan_en]
 # Memory BIST mode: test_mode low, the reset synchronizers are in the reset paths.

@@ -7,8 +7,8 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
 
 # MODE
-# Shift mode: every scan flop takes its scan input (SCE high) and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_en is left free, so that its rise and fall into every scan flop and
+# clock gate are timed at the shift clock, and the capture paths with them.
 # Shift mode: test_mode high, the reset synchronizers pass their reset input straight through.
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: the tester holds the core reset inactive while the chains shift.

@@ -31,12 +31,17 @@ rst_n      core reset   active low          asynchronous assert, release on clk
 adc_rst_n  ADC reset    active low          asynchronous assert, release on adc_clk
 ========== ============ =================== ==========================================
 
-The modes are ``func``, ``shift`` and ``mbist``. In ``shift`` both clocks run at
-40 ns (25 MHz) from their own ports, with ``scan_en`` and ``test_mode`` at 1.
-Each scan chain holds registers of one clock only, so no lockup latches are
-needed. In ``mbist`` the core clock runs at 115 MHz with ``mbist_en`` at 1 and
-``scan_en`` and ``test_mode`` at 0. Uncertainty is 260 ps for setup and 50 ps
-for hold in every mode.
+The modes are ``func``, ``shift`` and ``mbist``. In ``func`` the three test
+inputs ``test_mode``, ``scan_en`` and ``mbist_en`` are held at 0. In ``shift``
+both clocks run at 40 ns (25 MHz) from their own ports with ``test_mode`` at 1.
+``scan_en`` is left free there, so its rise and fall into every scan flop and
+clock gate are timed at the shift clock together with the capture paths. Each
+scan chain holds registers of one clock only, so no lockup latches are needed.
+In ``mbist`` the core clock runs at 115 MHz with ``scan_en`` and ``test_mode``
+at 0 and ``mbist_en`` free, because ``mbist_en`` rises and falls at the core
+clock and every register it switches must see the change in the same cycle.
+That mode also times every functional path, so the timing stages of the flow
+work in it. Uncertainty is 260 ps for setup and 50 ps for hold in every mode.
 
 Resets
 ~~~~~~

@@ -4,7 +4,7 @@ dfs_begin clock_tree
 dfs_read_db $::F_PLACED
 dfs_set_rc
 set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 
 proc sta_pin {inst pin} {
     return [sta::find_pin [string map {\\[ [ \\] ]} [$inst getName]]/$pin]
@@ -1014,7 +1014,7 @@ puts "non-default rule $::CLOCK_NDR on $ndr_count clock nets"
 # TIMING REPAIR
 # Port budgets follow the built tree: the SDC is read again with the tree marked built.
 set ::clock_tree_built 1
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 estimate_parasitics -placement
 repair_design -slew_margin $::RSZ_SLEW_MARGIN -cap_margin $::RSZ_CAP_MARGIN
 # Setup slack on each gate's enable at the slow corner, with the pin that launches the worst
@@ -1041,7 +1041,7 @@ proc gating_checks {} {
 file mkdir [dfs_file reports]
 set rpt [dfs_file reports/8_cts_timing.txt]
 set f [open $rpt w]
-puts $f "dfs_detector after the clock tree: mode func, propagated clocks, placement parasitics"
+puts $f "dfs_detector after the clock tree: mode $::FLOW_MODE, propagated clocks, placement parasitics"
 puts $f "\n==== before repair (slacks above zero shown as 0)\n[dfs_slack_table]"
 puts $f "\n[gating_checks]"
 close $f

@@ -4,7 +4,7 @@ dfs_begin detail_place
 dfs_read_db $::F_STITCH
 dfs_set_rc
 set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 
 # PORT BUFFERS AND STATIC INPUTS
 # A buffer at each port that switches (sign-off's electrical check), then slew, cap, fanout.
@@ -14,7 +14,7 @@ dfs_read_sdc func
 unset_case_analysis [get_ports $::STATIC_INPUTS]
 buffer_ports
 repair_design
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 
 
 # setup repair on placement parasitics, ideal clocks
@@ -31,9 +31,9 @@ if {[catch {check_placement -verbose} msg]} { dfs_fail "check_placement: $msg" }
 
 estimate_parasitics -placement
 file mkdir [dfs_file reports]
-set rpt [dfs_file reports/7_timing_func_slow.txt]
+set rpt [dfs_file reports/7_timing_slow.txt]
 set f [open $rpt w]
-puts $f "dfs_detector after detailed placement: mode func, corner slow, ideal clocks, placement parasitics"
+puts $f "dfs_detector after detailed placement: mode $::FLOW_MODE, corner slow, ideal clocks, placement parasitics"
 close $f
 report_tns -max >> $rpt
 report_wns -max >> $rpt

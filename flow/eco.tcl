@@ -5,7 +5,7 @@ dfs_read_db $::F_GROUTE
 dfs_set_rc
 set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER -clock $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER
 set ::clock_tree_built 1
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -27,7 +27,7 @@ foreach corner {slow fast} {
 file mkdir [dfs_file reports]
 set rpt [dfs_file reports/11_eco.txt]
 set f [open $rpt w]
-puts $f "dfs_detector ECO: repairs on the parasitics of the first detailed route, mode func"
+puts $f "dfs_detector ECO: repairs on the parasitics of the first detailed route, mode $::FLOW_MODE"
 puts $f "\n==== before the ECO (slacks above zero shown as 0)\n[dfs_slack_table]"
 close $f
 puts [dfs_slack_table]

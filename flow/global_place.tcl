@@ -6,7 +6,7 @@ dfs_set_rc
 set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER
 set_global_routing_layer_adjustment $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER $::GRT_ADJUST
 # timing-driven placement reads the functional mode
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 
 set block [ord::get_db_block]
 set g [dfs_geometry]

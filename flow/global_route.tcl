@@ -4,7 +4,7 @@ dfs_begin global_route
 dfs_read_db $::F_CTS
 dfs_set_rc
 set ::clock_tree_built 1
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 
 # LAYERS
 set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER -clock $::MIN_ROUTING_LAYER-$::MAX_SIGNAL_LAYER
@@ -30,7 +30,7 @@ if {[catch {check_placement -verbose} msg]} { dfs_fail "check_placement: $msg" }
 estimate_parasitics -global_routing
 set rpt [dfs_file reports/9_groute_timing.txt]
 set f [open $rpt w]
-puts $f "dfs_detector after global route: mode func, propagated clocks, global-route parasitics"
+puts $f "dfs_detector after global route: mode $::FLOW_MODE, propagated clocks, global-route parasitics"
 puts $f "\n==== before repair (slacks above zero shown as 0)\n[dfs_slack_table]"
 close $f
 puts [dfs_slack_table]

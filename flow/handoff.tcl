@@ -101,7 +101,7 @@ if {$view eq "abstract"} {
     read_spef -corner $corner [dfs_file final_$corner.spef]
     set ::clock_tree_built 1
     set ::dfs_model_view 1
-    dfs_read_sdc func
+    dfs_read_sdc $::FLOW_MODE
     read_spef -corner $corner [dfs_file final_$corner.spef]
     foreach side {max min} {
         set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]

@@ -33,7 +33,7 @@ foreach {corner scale} [list slow $::ECO_CAP_SLOW fast $::ECO_CAP_FAST] {
 # delays from the clock arrivals it finds. Without wire delay it picked a register 0.02 ns
 # late at fast. The SPEF is read again so that the SDC's set_load reaches the reduced nets.
 set ::clock_tree_built 1
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 foreach corner {slow fast} { read_spef -corner $corner [dfs_file final_$corner.spef] }
 
 # AREA
@@ -114,7 +114,7 @@ foreach stage {clock_tree global_route detail_route finish stream} {
 # SUMMARY
 set gds [dfs_file $::F_GDS]
 set lines {}
-lappend lines "dfs_detector routed layout, mode func, parasitics extracted and scaled to each corner"
+lappend lines "dfs_detector routed layout, mode $::FLOW_MODE, parasitics extracted and scaled to each corner"
 lappend lines ""
 lappend lines [dfs_slack_table]
 lappend lines "worst endpoints:"

@@ -11,6 +11,9 @@ dfs_setting FLOW_THREADS 8
 dfs_setting FLOW_ROOT    [file normalize [file join [file dirname [info script]] ..]]
 dfs_setting FLOW_BUILD   [file join $::FLOW_ROOT build dfs_detector]
 dfs_setting DESIGN_NAME  dfs_detector
+# Constraint mode of the timing stages: mbist times every functional path and, besides,
+# the transitions of mbist_en, which func holds at 0.
+set ::FLOW_MODE mbist
 
 # KIT
 dfs_setting PLATFORM_DIR [file join $::env(FLOW_HOME) platforms ihp-sg13g2]

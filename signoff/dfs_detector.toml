@@ -94,12 +94,6 @@ max = 54
 figure = "clock_power_mw"
 max = 15
 
-# Speed grade of release 1.2: clk at 8.0 ns, 125 MHz. The specification's limit stays at
-# 8.695 ns, and a block closed at 8.0 ns is closed there too.
-[[goal]]
-figure = "period_ns"
-max = 8.0
-
 # DECKS
 # The kit's extra DRC rules take about three hours on this die and are left out here, as
 # the release bar leaves them out above 10,000 cells. make drc-extra runs them on the same

@@ -79,7 +79,7 @@ if {$::MODEL_SIDE eq "block"} {
     dfs_set_rc
     set ::clock_tree_built 1
     set ::dfs_model_view 1
-    dfs_read_sdc func
+    dfs_read_sdc $::FLOW_MODE
     read_spef -corner $corner [dfs_file final_$corner.spef]
     time_from_clock_ports
 

@@ -461,7 +461,7 @@ foreach m $::SRAM_MASTERS { read_liberty -corner $corner [file join $::SRAM_DIR 
 dfs_set_rc
 set ::clock_tree_built 1
 set ::dfs_model_view 1
-dfs_read_sdc func
+dfs_read_sdc $::FLOW_MODE
 read_spef -corner $corner $::INTEGRATION_SPEF
 
 sta::redirect_string_begin
