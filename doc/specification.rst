@@ -162,8 +162,9 @@ Power, floors and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``S_in`` is the sum of ``P`` over the in-band bins and ``S_adj`` over the
-adjacent bins. ``F[b]`` are the eight floors (32 bits, reset to 2^32 - 1), and
-``F_in`` and ``F_adj`` are their sums over the same bins. Comparisons are made on
+adjacent bins. The eight floors ``G[b]`` have 32 integer and 15 fraction bits
+and reset to 2^47 - 1. ``F[b] = G[b] >> 15`` is a floor's integer part, and
+``F_in`` and ``F_adj`` are the sums of ``F`` over the same bins. Comparisons are made on
 a logarithm with 16 steps an octave (0.188 dB a step):
 ``lg(0) = 0`` and otherwise ``lg(x) = 16 e + f``, where ``e`` is the position of
 the leading one of ``x`` and ``f`` the four bits below it (zero-filled where
@@ -173,12 +174,19 @@ the leading one of ``x`` and ``f`` the four bits below it (zero-filled where
 * The adjacent decision is ``lg(S_adj) >= lg(F_adj) + ADJ_OFFSET``.
 * A frame's decisions use the floors as they were before that frame. After the
   decision, each floor is updated as
-  ``F[b] = F[b] + ((P[b] - F[b]) >>> FLOOR_SHIFT)``, unless the frame is blanked
+  ``G[b] = G[b] + ((P[b] * 2^15 - G[b]) >>> FLOOR_SHIFT)``, unless the frame is blanked
   or its in-band decision is high. While the pulse detector is in its overlong
   state, as it stood before the frame, the floors update on every frame that is
   not blanked. That lets the floor
   rise after a lasting change of noise, which would otherwise hold the decision
   high for ever.
+
+The fraction bits let every floor settle at the mean power of its bin for any
+``FLOOR_SHIFT`` from 1 to 15. The shift rounds toward minus infinity, so an
+integer floor would fall by at least one in every frame with ``P < F`` and rise
+only when ``P - F`` reaches 2^FLOOR_SHIFT. Under noise weaker than about
+2^FLOOR_SHIFT it would walk down to zero, and the decisions would then fire on
+noise alone.
 
 Floors are frozen in detected frames because a long chirped pulse (100 us, 500
 frames) would otherwise raise the floor to the pulse's own level and end the

@@ -10,6 +10,7 @@ import numpy as np
 # BLOCK CONSTANTS
 BRANCHES = 8
 FULL32 = (1 << 32) - 1
+FLOOR_FRACTION = 15
 IN_BAND = (2, 3, 4, 5)
 ADJACENT = (0, 1, 6, 7)
 BIN_TO_INDEX = (3, 2, 1, 0, 7, 6, 5, 4)
@@ -443,7 +444,9 @@ def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_
     power = bin_power(bin_re, bin_im)
     tx_blanked = tx_blank(starts, tx_windows, config.guard, cycles)
 
-    floors = [FULL32] * BRANCHES
+    # floors with FLOOR_FRACTION fraction bits; decisions read the integer part
+    fine_floors = [(1 << (32 + FLOOR_FRACTION)) - 1] * BRANCHES
+    floors = [f >> FLOOR_FRACTION for f in fine_floors]
     mark_left = 0
     overlong = False
     open_pulse = None
@@ -474,7 +477,9 @@ def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_
 
         # floor update, overlong state as it stood before this frame
         if not blanked and (overlong or not inband):
-            floors = [f + ((p - f) >> config.floor_shift) for f, p in zip(floors, frame_power)]
+            fine_floors = [f + (((p << FLOOR_FRACTION) - f) >> config.floor_shift)
+                           for f, p in zip(fine_floors, frame_power)]
+            floors = [f >> FLOOR_FRACTION for f in fine_floors]
 
         # pulse detector
         peak_bin = frame_power.index(max(frame_power))

@@ -14,33 +14,38 @@ module noise_floor (
   output logic [7:0][31:0] floors
 );
 
+  // Floors keep 15 fraction bits below the 32 integer bits, so that the shifted
+  // step does not round every floor down to zero under weak noise.
+  localparam int FRACTION = 15;
+  localparam int WIDTH = 32 + FRACTION;
+
   logic [3:0]         shift;
-  logic [7:0][31:0]   candidate_bus;
+  logic [7:0][WIDTH-1:0] candidate_bus;
 
   logic               delta_valid_q;
   logic [2:0]         delta_bin_q;
-  logic [31:0]        delta_floor_q;
-  logic [32:0]        delta_q;                   // power minus floor, signed
+  logic [WIDTH-1:0]   delta_floor_q;
+  logic [WIDTH:0]     delta_q;                   // power minus floor, signed
 
   logic               step_valid_q;
   logic [2:0]         step_bin_q;
-  logic [31:0]        step_floor_q;
-  logic [31:0]        step_q;                    // delta shifted right, low 32 bits
-  logic [32:0]        shifted;
+  logic [WIDTH-1:0]   step_floor_q;
+  logic [WIDTH-1:0]   step_q;                    // delta shifted right, low bits
+  logic [WIDTH:0]     shifted;
 
   logic               low_valid_q;
   logic [2:0]         low_bin_q;
-  logic [16:0]        low_sum_q;                 // carry and low half of the candidate
-  logic [15:0]        high_floor_q;
-  logic [15:0]        high_step_q;
-  logic [31:0]        candidate;
+  logic [24:0]        low_sum_q;                 // carry and low half of the candidate
+  logic [WIDTH-25:0]  high_floor_q;
+  logic [WIDTH-25:0]  high_step_q;
+  logic [WIDTH-1:0]   candidate;
 
   logic               commit;
   logic               floor_clk;
   logic               delta_clk;
   logic               step_clk;
   logic               low_clk;
-  logic [7:0][31:0]   floor_q;
+  logic [7:0][WIDTH-1:0] floor_q;
 
   // RESET OPEN GATES
   // Gates stay open in reset so that the banks load their reset values even
@@ -83,7 +88,7 @@ module noise_floor (
     end else begin
       delta_bin_q <= power_bin;
       delta_floor_q <= floor_q[power_bin];
-      delta_q <= {1'b0, power} - {1'b0, floor_q[power_bin]};
+      delta_q <= {1'b0, power, FRACTION'(0)} - {1'b0, floor_q[power_bin]};
     end
   end
 
@@ -102,7 +107,7 @@ module noise_floor (
     end else begin
       step_bin_q <= delta_bin_q;
       step_floor_q <= delta_floor_q;
-      step_q <= shifted[31:0];
+      step_q <= shifted[WIDTH-1:0];
     end
   end
 
@@ -121,19 +126,19 @@ module noise_floor (
       high_step_q <= '0;
     end else begin
       low_bin_q <= step_bin_q;
-      low_sum_q <= 17'(step_floor_q[15:0]) + 17'(step_q[15:0]);
-      high_floor_q <= step_floor_q[31:16];
-      high_step_q <= step_q[31:16];
+      low_sum_q <= 25'(step_floor_q[23:0]) + 25'(step_q[23:0]);
+      high_floor_q <= step_floor_q[WIDTH-1:24];
+      high_step_q <= step_q[WIDTH-1:24];
     end
   end
 
-  // The sum fits 32 bits, so the low 32 bits of the shifted delta are enough.
+  // The sum fits WIDTH bits, so the low WIDTH bits of the shifted delta are enough.
   assign shifted = $signed(delta_q) >>> shift;
-  assign candidate = {high_floor_q + high_step_q + 16'(low_sum_q[16]), low_sum_q[15:0]};
+  assign candidate = {high_floor_q + high_step_q + (WIDTH-24)'(low_sum_q[24]), low_sum_q[23:0]};
 
   for (genvar b = 0; b < 8; b++) begin : g_candidate
     logic        candidate_clk;
-    logic [31:0] candidate_q;
+    logic [WIDTH-1:0] candidate_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -173,6 +178,8 @@ module noise_floor (
     end
   end
 
-  assign floors = floor_q;
+  for (genvar b = 0; b < 8; b++) begin : g_floor
+    assign floors[b] = floor_q[b][WIDTH-1:FRACTION];
+  end
 
 endmodule

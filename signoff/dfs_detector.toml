@@ -78,6 +78,13 @@ top = "floor_reset_tb"
 files = ["tb/floor_reset_tb.sv"]
 plusargs = ["+seed=1 +floor_shift=2", "+seed=2 +floor_shift=0"]
 
+# Reset shaping values under 3 LSB rms of noise: at most 3 records in 4,000 frames, and tone
+# probes that place the in-band and adjacent floors within 1.5 times their bins' mean power.
+[[extra_bench]]
+top = "floor_noise_tb"
+files = ["tb/floor_noise_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # POWER
 [power]
 mode = "func"
