@@ -245,9 +245,10 @@ timestamp, and holds at most one open pulse.
   and whether the adjacent decision was high in any of its frames.
 * The first frame with the in-band decision low, or the first blanked frame,
   closes the pulse, and the pulse is logged if the detector is enabled.
-* A pulse that reaches ``MAX_WIDTH`` frames is discarded and the detector enters
-  its overlong state, which lasts until a frame with the in-band decision low or
-  a blanked frame.
+* A pulse whose width reaches ``MAX_WIDTH`` frames, or passes it because
+  ``MAX_WIDTH`` was lowered while the pulse was open, is discarded at that frame
+  and the detector enters its overlong state, which lasts until a frame with the
+  in-band decision low or a blanked frame.
 * A frame with the discontinuity mark discards an open pulse without logging it.
 * A pulse is chirped when its start and end bins differ.
 

@@ -81,7 +81,7 @@ module pulse_detector (
         if (!detect) begin
           open_next = 1'b0;
           close = 1'b1;
-        end else if (width_next == width_limit) begin
+        end else if (width_next >= width_limit) begin
           open_next = 1'b0;
           overlong_next = 1'b1;
         end else begin

@@ -85,6 +85,13 @@ top = "floor_noise_tb"
 files = ["tb/floor_noise_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# MAX_WIDTH lowered under an open pulse of ten frames: the pulse is discarded, not logged, and
+# the overlong frames raise the floors so that a probe after them stays undetected.
+[[extra_bench]]
+top = "width_limit_tb"
+files = ["tb/width_limit_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # POWER
 [power]
 mode = "func"
