@@ -199,7 +199,11 @@ Decision timing and the transmit mask
 The decision for a frame comes exactly 42 ``clk`` cycles after the FIFO read of
 its last sample. At 40 MS/s the first sample is read up to 22 cycles earlier at
 125 MHz (7 x 3.125) and 21 cycles earlier at 115 MHz (7 x 2.875), so every
-sample reaches the decision within 64 cycles at 125 MHz and 63 at 115 MHz. After
+sample reaches the decision within 64 cycles at 125 MHz and 63 at 115 MHz. That
+bound holds for a frame whose samples arrive without a pause. When ``adc_valid``
+falls inside a frame, the frame is read over a longer span and processed like
+any other, so its earlier samples wait longer by the length of the pause, while
+the 42 cycles from the last read still hold. After
 a stall the filter runs at its full rate of one frame in 16 cycles, and every
 unit after it accepts one frame every 16 cycles.
 

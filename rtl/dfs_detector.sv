@@ -46,6 +46,7 @@ module dfs_detector #(
   logic        rd_ready;
   logic        rd_valid;
   logic [24:0] rd_word;
+  logic        rd_steady;
 
   sample_fifo u_fifo (
     .adc_clk    (adc_clk),
@@ -59,7 +60,8 @@ module dfs_detector #(
     .core_rst_n (core_rst_n),
     .rd_ready   (rd_ready),
     .rd_valid   (rd_valid),
-    .rd_word    (rd_word)
+    .rd_word    (rd_word),
+    .rd_steady  (rd_steady)
   );
 
   // FILTER BANK
@@ -223,49 +225,60 @@ module dfs_detector #(
   );
 
   // DECISION LATENCY CHECK
-  // Every sample must reach its frame's decision within 64 cycles of its own FIFO read. The
-  // frame positions are followed here from the FIFO side, and the first read of each complete
-  // frame waits in a short queue for its decision. The bound holds for an unbroken 40 MS/s
-  // stream, so a pause of adc_valid inside a frame also fires it. These registers feed only
-  // the assertion and go away with it in synthesis.
+  // A frame whose samples were written without a pause of adc_valid is decided within 64
+  // cycles of its first FIFO read. band_detect checks the 42 cycles from the last read on every
+  // frame. The frame positions are followed here from the FIFO side, and the first read of
+  // each complete frame waits in a short queue for its decision. These registers feed only the
+  // assertion and go away with it in synthesis.
   logic [2:0]       read_position;
   logic [2:0]       read_position_q;
   logic [31:0]      cycle_q;
   logic [31:0]      first_read;
   logic [31:0]      first_read_q;
+  logic             steady;
+  logic             steady_q;
   logic             frame_read;
   logic [3:0][31:0] waiting_first_q;   // oldest at 0
+  logic [3:0]       waiting_steady_q;
   logic [2:0]       waiting_count_q;
+  logic [2:0]       waiting_slot;
 
   assign read_position = rd_word[24] ? 3'd0 : read_position_q;
   assign first_read = (read_position == 3'd0) ? cycle_q : first_read_q;
+  assign steady = (read_position == 3'd0) || (steady_q && rd_steady);
   assign frame_read = rd_valid && rd_ready && (read_position == 3'd7);
+  assign waiting_slot = waiting_count_q - 3'(decision_valid);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cycle_q <= '0;
       read_position_q <= 3'd0;
       first_read_q <= '0;
+      steady_q <= 1'b0;
       waiting_first_q <= '0;
+      waiting_steady_q <= '0;
       waiting_count_q <= 3'd0;
     end else begin
       cycle_q <= cycle_q + 32'd1;
       if (rd_valid && rd_ready) begin
         read_position_q <= read_position + 3'd1;
         first_read_q <= first_read;
+        steady_q <= steady;
       end
       if (decision_valid) begin
         waiting_first_q <= {32'd0, waiting_first_q[3:1]};
+        waiting_steady_q <= {1'b0, waiting_steady_q[3:1]};
       end
       if (frame_read) begin
-        waiting_first_q[waiting_count_q - 3'(decision_valid)] <= first_read;
+        waiting_first_q[waiting_slot] <= first_read;
+        waiting_steady_q[waiting_slot] <= steady;
       end
       waiting_count_q <= waiting_count_q + 3'(frame_read) - 3'(decision_valid);
     end
   end
 
   assert property (@(posedge clk) disable iff (!core_rst_n)
-    !decision_valid || (waiting_count_q != 3'd0) && (cycle_q - waiting_first_q[0] <= 32'd64));
+    !decision_valid || (waiting_count_q != 3'd0) && (!waiting_steady_q[0] || (cycle_q - waiting_first_q[0] <= 32'd64)));
 
   // PULSE DETECTOR
   logic [11:0] max_width;

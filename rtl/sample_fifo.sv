@@ -11,7 +11,8 @@ module sample_fifo (
   input  logic        core_rst_n,
   input  logic        rd_ready,
   output logic        rd_valid,
-  output logic [24:0] rd_word
+  output logic [24:0] rd_word,
+  output logic        rd_steady                // word written one adc_clk after the one before
 );
 
   logic        wr_reset_in_n;
@@ -106,11 +107,32 @@ module sample_fifo (
     end
   end
 
+  // STEADY-STREAM MARKS
+  // One bit a word for the decision latency assertion, which applies its bound only to
+  // frames written without a pause. Nothing else reads them, so synthesis removes them.
+  logic steady_q [8];
+  logic wrote_q;
+
+  always_ff @(posedge adc_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wrote_q <= 1'b0;
+    end else begin
+      wrote_q <= write;
+    end
+  end
+
+  always_ff @(posedge adc_clk) begin
+    if (write) begin
+      steady_q[wr_bin_q[2:0]] <= wrote_q;
+    end
+  end
+
   // READ SIDE
   assign rd_valid = adc_running && (rd_gray_q != wr_gray_sync);
   assign read = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin_q + 4'd1;
   assign rd_word = word_q[rd_bin_q[2:0]];
+  assign rd_steady = steady_q[rd_bin_q[2:0]];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -92,6 +92,13 @@ top = "width_limit_tb"
 files = ["tb/width_limit_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Case streams with adc_valid low for 1 to 12 periods after word 0 to 6 of every other frame:
+# no assertion stops the run, and the records equal the model's for the unpaused stream.
+[[extra_bench]]
+top = "stream_pause_tb"
+files = ["tb/stream_pause_tb.sv"]
+plusargs = ["+case=chirp +seed=1", "+case=pri +seed=2"]
+
 # POWER
 [power]
 mode = "func"
