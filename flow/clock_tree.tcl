@@ -152,17 +152,32 @@ foreach it [$clk_net getITerms] {
 # clock, enable and test enable, so every register keeps its clock function. The drive-1 gate
 # output only reaches the drive buffer beside it. The head buffer of an ungated group stands in
 # for a gate, at about the gate's delay.
+# A centre that falls in the notch, from registers on both sides of the inner corner, moves
+# to the nearer edge of the notch, 10 um inside the L.
+set core [$block getCoreArea]
+set notch_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set notch_y [expr {([$core yMin] + [$core yMax]) / 2}]
+proc into_l {x y} {
+    if {$x < $::notch_x || $y < $::notch_y} { return [list $x $y] }
+    if {$x - $::notch_x < $y - $::notch_y} { return [list [expr {$::notch_x - [dfs_um 10]}] $y] }
+    return [list $x [expr {$::notch_y - [dfs_um 10]}]]
+}
 set heads {}
 set clones {}
 set index 0
+set moved_into_l 0
 dict for {gate sinks} $by_gate {
     set part 0
     set leaves {}
     foreach leaf [groups $sinks $::CTS_CLUSTER_SIZE $::CTS_LEAF_SPAN] {
-        lappend leaves [list {*}[centre $leaf] $leaf]
+        lassign [centre $leaf] x y
+        if {[into_l $x $y] ne [list $x $y]} { incr moved_into_l }
+        lappend leaves [list {*}[into_l $x $y] $leaf]
     }
     foreach cluster [groups $leaves $::CTS_GATE_LEAVES $::CTS_GATE_SPAN] {
         lassign [centre $cluster] x y
+        if {[into_l $x $y] ne [list $x $y]} { incr moved_into_l }
+        lassign [into_l $x $y] x y
         if {$gate eq "ungated"} {
             set head [new_buffer $::CTS_HEAD_BUF clock_head_buffer_$index $x $y $clk_net]
             set in [$head findITerm A]
@@ -201,7 +216,7 @@ dict for {gate sinks} $by_gate {
     }
 }
 puts "$gate_count clock gates and [llength [dict get $by_gate ungated]] ungated registers: [llength $heads] heads,\
-    [tcl::mathop::+ 0 {*}[dict values $clones]] gate clones"
+    [tcl::mathop::+ 0 {*}[dict values $clones]] gate clones, $moved_into_l centres moved out of the notch"
 
 # TRUNK
 # An H-tree in each quadrant of the core, so that every head sees the same stages and about
