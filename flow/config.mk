@@ -31,7 +31,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # logic here; -noabc leaves all mapping to ORFS's Liberty ABC pass.
 export ABC_AREA      = 1
 export SYNTH_ARGS    = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 8000
+export ABC_CLOCK_PERIOD_IN_PS = 8695
 # Kept for the record: in this ORFS REMOVE_ABC_BUFFERS acts in the ORFS floorplan step only,
 # which we do not run; flow/floorplan.tcl removes the ABC buffers itself (remove_buffers).
 export REMOVE_ABC_BUFFERS = 1
