@@ -164,6 +164,8 @@ check-clock-width: $(CHECKS_FINAL_DB)
 check-clock-width-bad: $(CHECKS_FINAL_DB)
 	$(call checks_bad,$(CHECKS_BUILD)/clock_width_bad.log,$(call checks_or,CHECKS_DB=$< \
 	  CHECKS_PRELOAD=$(CHECKS_CASES)/clock_width_bad_trunk.tcl,$(CHECKS_DIR)/clock_width.tcl),^FAIL: .* um wide, needs )
+	$(call checks_bad,$(CHECKS_BUILD)/clock_width_bad_gate.log,$(call checks_or,CHECKS_DB=$< \
+	  CHECKS_PRELOAD=$(CHECKS_CASES)/clock_width_bad_gate.tcl,$(CHECKS_DIR)/clock_width.tcl),^FAIL: .* um wide, needs )
 
 # UTILIZATION
 check-utilization: $(CHECKS_FINAL_DB)

@@ -21,23 +21,36 @@ proc um {v} { return [format %.2f [expr {double($v) / $::dbu}]] }
 set taper_reach [dfs_um 2.5]
 
 # NETS ABOVE THE LEAVES
-# Same choice as the clock tree stage: every load is a buffer. Antenna diodes added by the
-# router are not loads.
+# Same choice as the clock tree stage: every load is a clock buffer or a clock gate. Antenna
+# diodes added by the router are not loads.
 set clock_nets 0
 set above {}
+set feeding_gates 0
 foreach port [list $::CORE_CLOCK_PORT $::ADC_CLOCK_PORT] {
     if {[$block findBTerm $port] eq "NULL"} { error "no clock port $port" }
     foreach {net driver} [dfs_clock_nets $port] {
         incr clock_nets
-        set buffers 0
+        set loads 0
+        set gates 0
         set upper 1
         foreach it [$net getITerms] {
             if {![$it isInputSignal]} continue
-            set master [[$it getInst] getMaster]
-            if {[$master getName] eq $::ANTENNA_DIODE} continue
-            if {[string match sg13g2_buf_* [$master getName]]} { incr buffers } else { set upper 0; break }
+            set master [[[$it getInst] getMaster] getName]
+            if {$master eq $::ANTENNA_DIODE} continue
+            if {[string match sg13g2_buf_* $master]} {
+                incr loads
+            } elseif {$master in $::CLOCK_GATE_MASTERS} {
+                incr loads
+                incr gates
+            } else {
+                set upper 0
+                break
+            }
         }
-        if {$upper && $buffers} { lappend above $net }
+        if {$upper && $loads} {
+            lappend above $net
+            if {$gates} { incr feeding_gates }
+        }
     }
 }
 set with_rule 0
@@ -45,7 +58,8 @@ foreach net $above {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && [$rule getName] eq $::CLOCK_NDR} { incr with_rule } else { fail "[$net getName] is above the leaves without $::CLOCK_NDR" }
 }
-puts "clock nets $clock_nets, above the leaves [llength $above], with $::CLOCK_NDR $with_rule"
+puts "clock nets $clock_nets, above the leaves [llength $above] ($feeding_gates of them feed clock gates), with $::CLOCK_NDR $with_rule"
+if {!$feeding_gates} { fail "no clock net above the leaves feeds a clock gate" }
 if {![llength $above]} { error "no clock net above the leaves" }
 
 # Whether the taper regions of the pins (each pin grown by taper_reach) cover the segment
