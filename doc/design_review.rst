@@ -25,9 +25,10 @@ First review
      - The decision came 64 cycles after the read of a frame's last sample, so
        at 40 MS/s its first sample reached it after about 84 cycles.
      - serious
-     - The decision comes a fixed 43 cycles after the last read, and a frame is
-       blanked when any tap 43 to 64 of the ``tx_active`` delay line is high.
-     - RTL assertion on the 43-cycle offset in ``band_detect``; bench run
+     - The decision comes a fixed 42 cycles after the last read, and a frame is
+       blanked when any tap 42 to 64 of the ``tx_active`` delay line is high.
+     - RTL assertions on the 42-cycle offset in ``band_detect`` and on the
+       64 cycles from a frame's first read in ``dfs_detector``; bench run
        ``blanking`` (burst beside ``tx_active`` wholly blanked at the minimum
        guard, the same burst one guard later logged).
    * - R2

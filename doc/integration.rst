@@ -384,7 +384,7 @@ Both resets are asynchronous and active low (specification, Resets).
 * After ``rst_n`` rises the core leaves reset on the second ``clk`` edge, then
   clears the histogram (512 cycles). The register port gives no acknowledge
   while the core is in reset.
-* After ``adc_rst_n`` rises samples are taken from the second ``adc_clk`` edge.
+* Samples are taken from the third ``adc_clk`` edge after either reset rises.
 * With ``test_mode`` at 1 the reset synchronizers pass the port directly.
 
 Test

@@ -48,8 +48,8 @@ Reset lengths
 
 Both resets must be held low for at least 8 ``adc_clk`` periods (200 ns), alone
 or together, at any time. After ``rst_n`` rises the core leaves reset on the
-second ``clk`` edge. After ``adc_rst_n`` rises the FIFO write side leaves reset
-on the second ``adc_clk`` edge.
+second ``clk`` edge. Samples are taken from the third ``adc_clk`` edge after
+either reset rises.
 
 Both resets assert asynchronously and are released through the reset
 synchronizers, so they take no port budget. Their delay is stated at the clock's
@@ -224,9 +224,9 @@ mbist_en falls                   After one idle cycle BIST_EN falls, and one cyc
                                  window as after reset. Configuration is kept.
 first cycle after rst_n rises    Not acknowledged until the core has left reset
                                  (two clk edges), then served normally.
-first cycle after adc_rst_n      Samples are taken from the second adc_clk edge
-rises                            after the release. The first one carries the
-                                 discontinuity mark.
+first cycle after adc_rst_n      Samples are taken from the third adc_clk edge
+rises                            after either reset rises. The first one carries
+                                 the discontinuity mark.
 ================================ ===============================================
 
 Interrupt
