@@ -151,9 +151,9 @@ Second review
        the lost time.
      - serious
      - The first sample after the reset carries a discontinuity mark. The core
-       discards its partial frame and open pulse, blanks the frames whose
-       filter span reaches over the gap, and sets the break flag on the next
-       record, so no interval reaches back over it.
+       discards its partial frame and open pulse, blanks the ``TAPS`` frames
+       from the marked one, and sets the break flag on the next record, so no
+       interval reaches back over it.
      - Bench run ``resets`` (ADC reset between pulses of a 1 ms radar, no
        count in the short bins).
    * - S4

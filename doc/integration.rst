@@ -443,8 +443,9 @@ The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
   ``mbist_en`` (about 160 us), with ``mbist_fail`` low and no fail bit set, in
   the MBIST check on the final netlist. The March takes 3 x 512 x 12 = 18,432
   of them.
-* ``mbist_done`` stays high while ``mbist_en`` is high. ``mbist_fail`` and the
-  per-macro bits of ``MBIST_STATUS`` are sticky until the next run starts.
+* ``mbist_done`` falls at the first ``clk`` edge at which ``mbist_en`` is low.
+  ``mbist_fail`` and the per-macro bits of ``MBIST_STATUS`` are sticky until
+  the next run starts.
 * Registers stay accessible during the test, but pulses are not logged, log
   and histogram reads return 0 and no search runs.
 * When ``mbist_en`` falls, early or not, the block restarts its log, histogram

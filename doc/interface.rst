@@ -93,17 +93,20 @@ Control and status registers
 Shaping registers (S in the table) change how pulses are detected, and so what
 enters the histogram. They are written only while ``CTRL.enable`` is 0. A write
 to one while the detector is enabled is ignored and sets
-``STATUS.write_ignored``.
+``STATUS.write_ignored``. The filter, the floors and the pulse detector keep
+running while the detector is disabled, and a frame in the pipeline while a
+shaping register is written may use the old or the new value.
 
 ======= =============== ==== ========== =================================================
 Address Name            Type Reset      Fields
 ======= =============== ==== ========== =================================================
 0x000   ID              RO   0x0DF50100 block identifier
 0x001   CTRL            RW   0          [0] enable
-0x002   STATUS          RO   0          [0] enabled, [1] clear running, [2] search
-                                        running, [3] update running, [4] write_ignored
-                                        (sticky, write 1 to bit 4 of STATUS to clear),
-                                        [5] MBIST running
+0x002   STATUS          RO   0          [0] enabled (``CTRL.enable``), [1] clear
+                                        running, [2] search running, [3] update
+                                        running, [4] write_ignored (sticky, write 1
+                                        to bit 4 of STATUS to clear), [5] MBIST
+                                        running
 0x003   IRQ_STATUS      W1C  0          [7:0] type matched since last cleared
 0x004   IRQ_ENABLE      RW   0          [7:0] interrupt enable per type
 0x005   SEARCH_INTERVAL RW   115000     [23:0] search period in clk cycles, 0 stops
@@ -135,6 +138,12 @@ Address Name            Type Reset      Fields
 covers the ADC latency, the FIFO latency and the filter's span.
 ``FLOOR_SHIFT`` of 0 is taken as 1. ``INBAND_OFFSET`` and ``ADJ_OFFSET`` are in
 steps of 1/16 octave, so 53 is about 10 dB. ``MAX_WIDTH`` of 0 is taken as 1.
+Bits outside the fields read as 0. ``FLOOR_SHIFT`` and ``MAX_WIDTH`` read back
+as written, 0 included.
+
+From the start of a histogram clear the window count in ``ENGINE_STATUS`` reads
+0, and at the end of the clear the next entry becomes the log write pointer as it
+stood when the clear was asked for.
 
 Radar types
 ~~~~~~~~~~~
@@ -159,7 +168,8 @@ Filter coefficients
 
 ``c[r][p]`` for branch r (0 to 7) and tap p (0 to ``TAPS`` - 1) is at
 0x100 + 8r + p, signed 16-bit in bits [15:0], read back sign-extended. Other
-addresses of the block read as zero. Coefficients are shaping registers and
+addresses of the block read as zero. Writes to them are ignored and never set
+``STATUS.write_ignored``. Coefficients are shaping registers and
 reset to 0, so the host programs a prototype filter before enabling.
 
 Pulse log
@@ -199,19 +209,23 @@ or a search                      write to a type register during a search makes
                                  only; the other types and the histogram are not
                                  affected. IRQ_ENABLE, IRQ_STATUS and
                                  SEARCH_INTERVAL take effect in the next cycle. A
-                                 search result and a W1C write to the same bit in
-                                 one cycle leave the bit set.
+                                 SEARCH_INTERVAL at or below the count the timer
+                                 has reached makes a search due in the next
+                                 cycle. A search result and a W1C write to the
+                                 same bit in one cycle leave the bit set.
 CTRL.enable cleared during an    The running operation finishes, then the engine
 operation                        stops. Counts are kept. Pulses closing while
                                  disabled are not logged.
 CTRL.enable set                  The histogram is cleared (512 cycles) and the
-                                 window restarts at the next pulse logged.
+                                 window restarts at the next pulse logged. A
+                                 write of 1 while enabled changes nothing.
 search timer against updates     A due search starts at the next boundary between
                                  operations. Updates wait for it. After a search
                                  at least one waiting update or clear runs before
                                  the next search starts.
-search timer during a search     A search that falls due while one is running or
-                                 pending is merged with it (one pending search).
+search timer during a search     A search that falls due while one runs is
+                                 dropped. One that falls due while one is pending
+                                 merges with it.
 HIST_DATA read                   The read uses bank port A between engine
                                  operations, so it may wait for a running clear,
                                  update or search (at most 600 cycles).
@@ -221,7 +235,10 @@ mbist_en rises during traffic    Functional requests are held off from one cycle
                                  and no search runs. Registers stay accessible.
 mbist_en falls                   After one idle cycle BIST_EN falls, and one cycle
                                  later the block restarts its log, histogram and
-                                 window as after reset. Configuration is kept.
+                                 window as after reset. Configuration is kept,
+                                 and so are SAMPLE_COUNT, RESTARTS, SEARCH_COUNT,
+                                 SEARCH_RESULT, IRQ_STATUS and the floors.
+                                 UPDATE_MAX and CHIRP_COUNT return to 0.
 first cycle after rst_n rises    Not acknowledged until the core has left reset
                                  (two clk edges), then served normally.
 first cycle after adc_rst_n      Samples are taken from the third adc_clk edge

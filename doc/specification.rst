@@ -59,9 +59,9 @@ either domain is in reset.
   in mid-reset.
 * An ADC reset alone drops samples and nothing else. The first word written after
   the write side leaves reset carries the discontinuity mark (see below), so the
-  core discards its partial frame and open pulse, blanks the frames whose filter
-  span reaches back over the gap, and breaks the interval chain at the next
-  logged pulse. No interval, pulse or frame spans the lost time. The histogram
+  core discards its partial frame and open pulse, blanks the ``TAPS`` frames
+  from the marked one, and breaks the interval chain at the next logged pulse.
+  No interval, pulse or frame spans the lost time. The histogram
   and its window are kept, because every count in it is still a true interval.
 * A reset pulse must last at least 8 ``adc_clk`` periods (200 ns). That covers
   the two-stage synchronizers in both directions and the FIFO flush. With
@@ -328,14 +328,14 @@ Search
 ~~~~~~
 
 The search timer counts ``clk`` cycles while the detector is enabled and fires
-every ``SEARCH_INTERVAL`` cycles. The register keeps its reset value of 115,000
-cycles, which is 1 ms at 115 MHz and 0.92 ms at 125 MHz, so at 125 MHz software
-writes 125,000 for 1 ms. A search that is due waits for the next boundary
-between operations of the engine, and updates wait for a running search. A
-search never waits for an idle engine, so a burst of short pulses cannot stop
-it. When a search ends, at least one waiting update or
-clear runs before the next search may start, so updates progress at any
-interval setting.
+every ``SEARCH_INTERVAL`` cycles. The timer holds its count while the detector
+is disabled, and a pending search is dropped. The register keeps its reset
+value of 115,000 cycles, which is 1 ms at 115 MHz and 0.92 ms at 125 MHz, so at
+125 MHz software writes 125,000 for 1 ms. A search that is due waits for the
+next boundary between operations of the engine, and updates wait for a running
+search. A search never waits for an idle engine, so a burst of short pulses
+cannot stop it. When a search ends, at least one waiting update or clear runs
+before the next search may start, so updates progress at any interval setting.
 
 A search reads address ``a`` of all eight banks in cycle ``a``, for 512 cycles,
 and adds every bin that falls in a type's windows to that type's sums. Each of
@@ -378,9 +378,10 @@ functional requests are held off from one cycle before ``BIST_EN`` rises until
 one cycle after it falls. ``BIST_EN`` rises in the second cycle after the first
 ``clk`` edge at which ``mbist_en`` is high, so no record is written from that
 edge on, and ``LOG_STATUS`` keeps the value it has after that edge until the
-restart. ``mbist_done`` rises when the last group ends and stays high while
-``mbist_en`` is high. ``mbist_fail`` and the per-macro bits of ``MBIST_STATUS``
-are sticky until the next run starts.
+restart. ``mbist_done`` and ``MBIST_STATUS.done`` rise when the last group
+ends. Both fall at the first ``clk`` edge at which ``mbist_en`` is low.
+``mbist_fail`` and the per-macro bits of ``MBIST_STATUS`` are sticky until the
+next run starts.
 
 When ``mbist_en`` falls, early or not, the block restarts as after reset, since
 the March may have overwritten any macro. The log pointer and the count in
