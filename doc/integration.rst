@@ -384,7 +384,7 @@ Both resets are asynchronous and active low (specification, Resets).
 * After ``rst_n`` rises the core leaves reset on the second ``clk`` edge, then
   clears the histogram (512 cycles). The register port gives no acknowledge
   while the core is in reset.
-* After ``adc_rst_n`` rises samples are taken from the second ``adc_clk`` edge.
+* Samples are taken from the third ``adc_clk`` edge after either reset rises.
 * With ``test_mode`` at 1 the reset synchronizers pass the port directly.
 
 Test
@@ -443,8 +443,9 @@ The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
   ``mbist_en`` (about 160 us), with ``mbist_fail`` low and no fail bit set, in
   the MBIST check on the final netlist. The March takes 3 x 512 x 12 = 18,432
   of them.
-* ``mbist_done`` stays high while ``mbist_en`` is high. ``mbist_fail`` and the
-  per-macro bits of ``MBIST_STATUS`` are sticky until the next run starts.
+* ``mbist_done`` falls at the first ``clk`` edge at which ``mbist_en`` is low.
+  ``mbist_fail`` and the per-macro bits of ``MBIST_STATUS`` are sticky until
+  the next run starts.
 * Registers stay accessible during the test, but pulses are not logged, log
   and histogram reads return 0 and no search runs.
 * When ``mbist_en`` falls, early or not, the block restarts its log, histogram
