@@ -17,6 +17,7 @@ module idle_noise_floor (
   logic             first_q = 1'b1;
 
   logic [7:0][31:0] floors_a, floors_b;
+  logic [7:0][46:0] fine_a, fine_b;        // with the fraction bits
 
   assign scan_en = 1'b0;
 
@@ -40,19 +41,21 @@ module idle_noise_floor (
     .*,
     .power_bin (power_bin_a),
     .power     (power_a),
-    .floors    (floors_a)
+    .floors      (floors_a),
+    .floors_fine (fine_a)
   );
 
   noise_floor_new_enable u_b (
     .*,
     .power_bin (power_bin_b),
     .power     (power_b),
-    .floors    (floors_b)
+    .floors      (floors_b),
+    .floors_fine (fine_b)
   );
 
   // OUTPUTS
   always_comb begin
-    assert (floors_a == floors_b);
+    assert (fine_a == fine_b);
   end
 
 endmodule

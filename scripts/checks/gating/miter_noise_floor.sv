@@ -20,6 +20,7 @@ module miter_noise_floor (
   logic             scan_en;
 
   logic [7:0][31:0] floors_old, floors_new;
+  logic [7:0][46:0] fine_old, fine_new;    // with the fraction bits
 
   // INPUTS
   // Inputs change just after a rising clock edge, as they do when flops drive
@@ -41,12 +42,14 @@ module miter_noise_floor (
   // UNITS
   noise_floor_old_latch u_old (
     .*,
-    .floors (floors_old)
+    .floors      (floors_old),
+    .floors_fine (fine_old)
   );
 
   noise_floor_new_latch u_new (
     .*,
-    .floors (floors_new)
+    .floors      (floors_new),
+    .floors_fine (fine_new)
   );
 
   // OUTPUTS
@@ -54,7 +57,7 @@ module miter_noise_floor (
 
   always_comb begin
     if (started_q) begin
-      assert (floors_old == floors_new);
+      assert (fine_old == fine_new);
     end
   end
 
