@@ -294,10 +294,10 @@ module floor_reset_tb;
       if (word0 != 32'(e.timestamp) || word1[31] != e.break_flag || word1[30] != e.adjacent ||
           word1[29:28] != 2'd0 || word1[27:18] != 10'(e.peak) || word1[17:15] != 3'd0 ||
           word1[14:12] != 3'd0 || word1[11:0] != 12'(e.width))
-        fail($sformatf({"entry %0d is ts %0d width %0d peak %0d bins %0d/%0d adjacent %0d break %0d, ",
-                        "expected ts %0d width %0d peak %0d bins 0/0 adjacent %0d break %0d"},
-                       k, word0, word1[11:0], word1[27:18], word1[17:15], word1[14:12], word1[30], word1[31],
-                       e.timestamp, e.width, e.peak, e.adjacent, e.break_flag));
+        fail({$sformatf("entry %0d is ts %0d width %0d peak %0d bins %0d/%0d adjacent %0d break %0d, ",
+                        k, word0, word1[11:0], word1[27:18], word1[17:15], word1[14:12], word1[30], word1[31]),
+              $sformatf("expected ts %0d width %0d peak %0d bins 0/0 adjacent %0d break %0d",
+                        e.timestamp, e.width, e.peak, e.adjacent, e.break_flag)});
     end
   endtask
 
