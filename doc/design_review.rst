@@ -27,8 +27,9 @@ First review
      - serious
      - The decision comes a fixed 42 cycles after the last read, and a frame is
        blanked when any tap 42 to 64 of the ``tx_active`` delay line is high.
-     - RTL assertions on the 42-cycle offset in ``band_detect`` and on the
-       64 cycles from a frame's first read in ``dfs_detector``; bench run
+     - RTL assertions on the 42-cycle offset in ``band_detect`` and, for a
+       frame written without a pause, on the 64 cycles from its first read in
+       ``dfs_detector``; bench run
        ``blanking`` (burst beside ``tx_active`` wholly blanked at the minimum
        guard, the same burst one guard later logged).
    * - R2

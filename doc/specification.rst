@@ -525,10 +525,19 @@ utilization of 53.1% for the same cells. The die's bounding box is 2997.1 x
 from 1481.8 x 926.1 um, and every pin and tap moves with the edges (see the
 integration notes). The placement check uses the growth of 7.6%.
 
-Release 1.2's first routed pass at 8.0 ns (run twelfth-pass) grew 6.3% from
-detailed placement to the routed layout and reached 1,133,739 um2 of cells,
-53.35% of the L, inside the band. The outline, notch, pins and taps of release
-1.1 therefore stay, and the placement check keeps the growth of 7.6%.
+Release 1.2 keeps 15 fraction bits in each noise floor (Power, floors and
+decisions), about 26,000 um2 more cells at synthesis. A trial of its RTL on the
+release 1.1 outline (run floor-area-trial) reached 1,160,500 um2 of cells at
+global route, 54.0% of that L and outside the band. At 53% the L core is
+
+    (1.160 + 1.009) / 0.53 = 4.093 mm2 = 1.2 x H^2, H = 1.847 mm.
+
+The outline takes H = 1.845 mm, rounded to 244 row pairs (H = 1844.6 um) and W
+= 1.6 H on the site grid (2951.0 um), an L core of 4,082,700 um2. The die's
+bounding box is 3021.1 x 1920.2 um, 5,801,200 um2, within the specification's
+5,870,000 um2. The notch grows with the L to 1475.5 x 922.3 um, and every pin
+and tap moves with the edges (see the integration notes). The placement check
+keeps the growth of 7.6%.
 
 * The die is the six-corner polygon where the tools accept it. Otherwise it is
   the box with the notch blocked on every layer, and the LEF marks the L with

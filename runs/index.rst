@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something, failed ones too. Setup slacks are in ns at
-the slow corner in mode ``func``, and hold is the worst hold slack over the
+the slow corner in mode ``func`` up to skew-trial and in mode ``mbist``, which
+also times every functional path, from test-mode-trial on, and hold is the worst hold slack over the
 corners at the stage reached. Area is standard-cell area at that stage.
 
 .. list-table::
@@ -298,3 +299,23 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - not run
      - see record
      - ``skew_trial.rst``
+   * - test-mode-trial
+     - cb68c6a RTL, 71e4fde constraints
+     - global route
+     - +0.10
+     - 0.00
+     - +0.15
+     - 0
+     - not routed
+     - see record (52.98% of the L)
+     - ``test_mode_trial.rst``
+   * - floor-area-trial
+     - 482f14c with 45dbaab's tree stage
+     - global route
+     - -0.370
+     - -5.904
+     - met
+     - 0
+     - not routed
+     - see record (54.02% of the L)
+     - ``floor_area_trial.rst``
