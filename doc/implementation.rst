@@ -37,6 +37,13 @@ in the environment) hashes as at its last success. Dates play no part, so a
 fresh checkout with a kept build folder reruns nothing. ``FLOW_THREADS``
 (default 8) pins the thread count of every tool, so runs repeat.
 
+Every timing stage, the final report and the hand-off views read mode
+``mbist`` (``FLOW_MODE``). It holds ``scan_en`` and ``test_mode`` at 0 and
+leaves ``mbist_en`` free, so it times every functional path and also the paths
+from ``mbist_en``, which ``func`` holds at 0. The power stage reads ``func``.
+The ``shift`` paths from ``scan_en`` are not repaired by the flow and are met
+without it (run test-mode-trial).
+
 Stages
 ------
 
@@ -79,7 +86,9 @@ Stages
   at most seven within 600 um, cut where they lie 100 um or more apart, so
   that registers on the two sides of a macro stay apart, and each further
   group takes a clone of the gate, which latches the same enable on the same
-  edge. In release 1.1 the tree builder hung each gate below a leaf and
+  edge. A leaf or group whose registers lie on both sides of the inner corner
+  can have its centre in the notch, and that centre moves to the nearer edge
+  of the notch, 10 um inside the L (run floor-area-trial). In release 1.1 the tree builder hung each gate below a leaf and
   balanced ungated registers against the gated subtrees with chains of
   balancing buffers, twelve in series behind the root wire, and gates sat up to
   1.6 ns before their registers (runs grade-baseline and tree-trials). The root

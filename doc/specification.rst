@@ -589,8 +589,9 @@ at the FIFO.
 Budgets
 -------
 
-Releases 1.0 and 1.1 run ``clk`` at 8.695 ns and release 1.2 at 8.0 ns. Figures
-at the slow corner unless named.
+Every release runs ``clk`` at 8.695 ns. The 8.0 ns figures are the budgets of
+the 125 MHz speed grade, which is not closed. Figures at the slow corner unless
+named.
 
 ================== ===============================================================
 Item               Figure
@@ -613,10 +614,11 @@ macro input hold   ADDR 0.85 ns, DIN 1.02 to 1.09 ns at slow; ADDR 0.43 ns, DIN
 peak power         planned about 35 mW, about 30 mA. Release 1.0 draws 71.7 mW
                    at the workload, 27.8 mW of it in the clock network, about
                    60 mA (run seventh-pass). Release 1.1 draws 47.6 mW, 13.1 mW
-                   of clock, about 40 mA (run tenth-pass). Release 1.2 keeps the
-                   goals of at most 54 mW and 15 mW of clock at 125 MHz, where
-                   release 1.1's tree would draw about 51.7 and 14.3 mW, so the
-                   energy of a cycle may not grow
+                   of clock, about 40 mA (run tenth-pass). Releases 1.1 and 1.2
+                   hold the goals of at most 54 mW and 15 mW of clock. The speed
+                   grade keeps them at 125 MHz, where release 1.1's tree would
+                   draw about 51.7 and 14.3 mW, so the energy of a cycle may not
+                   grow
 static IR drop     2% at 1.25 x peak power is 1.6% (19 mV) per rail at the peak
                    workload, judged at the power of the layout signed off.
                    Release 1.0 0.373%, release 1.1 0.306%
@@ -626,11 +628,12 @@ EM                 70% of half the LEF limit at 1.25 x current is 28% of the LEF
 cells              32,000 placed planned, 64,000 ceiling. Release 1.0 placed
                    73,287 cells (run seventh-pass), release 1.1 73,459 (run
                    tenth-pass)
-area of release    the net additions of the speed grade (pipeline registers,
-1.2                upsizing, hold cells) at most 20,000 um2 of cells, with the
-                   removed balancing chains counted against them, so that
-                   release 1.1's outline, notch, pins and taps stay while the
-                   routed utilization stays within 52.5 to 53.5%
+area               the net additions of the speed grade (pipeline registers,
+                   upsizing, hold cells) at most 20,000 um2 of cells, with the
+                   removed balancing chains counted against them. Release
+                   1.2's floor fraction bits add about 26,000 um2 at synthesis,
+                   so its outline grows to H = 1845 um (Floorplan) to keep the
+                   routed utilization within 52.5 to 53.5%
 ================== ===============================================================
 
 The peak workload is the full sample stream, a pulse every 150 us and searches
@@ -722,9 +725,10 @@ order of requests at a port or a macro.
 Speed grade changes
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds a speed grade with ``clk`` at 8.0 ns (125 MHz). Three changes
-were made to the RTL for it. Neither changes the register map or the
-acknowledge cycle of the register port.
+Three changes were made to the RTL for a speed grade with ``clk`` at 8.0 ns
+(125 MHz). Release 1.2 carries them and is closed at 115 MHz. The speed grade
+itself is not closed (run twelfth-pass). None of the changes touches the
+register map or the acknowledge cycle of the register port.
 
 .. list-table::
    :header-rows: 1
@@ -739,8 +743,8 @@ acknowledge cycle of the register port.
        to 64. The levels and decisions are registered from sums that hold
        still until the next frame's first bin power, so they are valid at the
        earlier cycle. An assertion in ``dfs_detector`` checks that every
-       decision comes within 64 cycles of the read of its frame's first
-       sample.
+       frame written without a pause is decided within 64 cycles of the read
+       of its first sample.
      - At 125 MHz the first sample of a frame is read up to 22 cycles before
        its last. With the decision 43 cycles after the last read, it would
        reach the decision after 65 cycles, beyond the requirements' bound of
@@ -767,3 +771,35 @@ acknowledge cycle of the register port.
        the coefficient select in ``u_filter`` and back into ``reg_rdata``)
        failed by 0.79 ns at global route (run grade-place, density 0.50).
        Synthesis had kept the overrides as a chain nine gates deep.
+
+Release 1.2 fixes
+~~~~~~~~~~~~~~~~~
+
+Three faults were found in the RTL of release 1.1 and the speed grade changes.
+Each is mended in this specification, the reference model and the RTL alike,
+and each has an extra bench that fails on the old RTL and passes on the new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Unit
+     - Change
+     - Reason and bench
+   * - ``noise_floor``
+     - Each floor keeps 15 fraction bits below its 32 integer bits, and the
+       decisions read the integer part (Power, floors and decisions). The
+       model with these floors writes every case file unchanged.
+     - With the reset shaping values (``FLOOR_SHIFT`` 8) and 3 LSB rms of
+       noise, the integer floors walked down to 0 and the in-band decision
+       fired on noise alone. ``floor_noise_tb`` logged 384 records in 4,000
+       frames on the old floors and none on the new.
+   * - ``pulse_detector``
+     - A pulse is discarded when its width reaches or passes ``MAX_WIDTH``.
+     - A pulse open when ``MAX_WIDTH`` was lowered below its width was logged
+       when it closed (width 12 over ``MAX_WIDTH`` 5). ``width_limit_tb``.
+   * - ``dfs_detector``, ``sample_fifo``
+     - The 64-cycle assertion applies to frames written without a pause. The
+       FIFO keeps one bit a word for it, which synthesis removes.
+     - A pause of ``adc_valid`` inside a frame stopped the simulation,
+       although the frame is processed correctly. ``stream_pause_tb``.
