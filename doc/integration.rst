@@ -394,9 +394,14 @@ Test
 Mode             clk       adc_clk   test_mode    scan_en   mbist_en   resets
 ================ ========= ========= ============ ========= ========== ==========
 func             115 MHz   40 MHz    0            0         0          in use
-shift            25 MHz    25 MHz    1            1                    held high
-mbist            115 MHz   40 MHz    0            0         1          in use
+shift            25 MHz    25 MHz    1            timed                held high
+mbist            115 MHz   40 MHz    0            0         timed      in use
 ================ ========= ========= ============ ========= ========== ==========
+
+A timed input is left free in its mode, so its rise and fall are timed against
+its budget: ``scan_en`` at the shift clock with 16 ns, and ``mbist_en`` at the
+core clock with 4.3 ns. The timing models and the hand-off SDC are those of
+``mbist``, which also times every functional path.
 
 * Every flop is a scan flop, on eight chains from ``scan_in[c]`` to
   ``scan_out[c]``. Chain 7 holds the ``adc_clk`` registers and chains 0 to 6
@@ -407,7 +412,8 @@ mbist            115 MHz   40 MHz    0            0         1          in use
   with no mismatch and no unknown bit.
 * Clock gates take ``scan_en`` on SCE, so they are open during shift.
 * In functional operation the chip must hold ``test_mode``, ``scan_en`` and
-  ``mbist_en`` low. The timing models assume that.
+  ``mbist_en`` low. The timing models hold ``test_mode`` and ``scan_en`` at 0
+  and carry the arcs of ``mbist_en``.
 * In functional mode each ``scan_out`` follows the last flop of its chain, a
   data register that can be unknown in a four-state simulation. The four-state
   check of run tenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``

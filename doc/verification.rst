@@ -39,25 +39,56 @@ Run                              What it checks
                                  and gap cases (five runs), with exact window sums
 ================================ =========================================================
 
-Every run takes ``clk`` at 8.0 ns (125 MHz) except the tones run, which keeps
-8.695 ns (115 MHz): its transmit window is placed in ``clk`` cycles for
-115 MHz, and at 8.0 ns it falls on the pulse at sample 24,808, which the block
-then blanks as it must. The tones_125 case is the same case with its window
-placed for 125 MHz. The first line of each run's log names its period. An
-assertion in ``dfs_detector`` checks in every run that each decision comes
-within 64 cycles of the read of its frame's first sample. The longest distance
-is exactly 64 cycles at 8.0 ns and 63 at 8.695 ns, and the assertion fires on
-release 1.1's ``band_detect`` at 8.0 ns. It assumes the unbroken 40 MS/s stream
-of the requirements, so a pause of ``adc_valid`` inside a frame fires it too.
+Every run takes ``clk`` at 8.695 ns (115 MHz) except the tones_125 run, which
+takes 8.0 ns. The tones_125 case is the tones case with its transmit window
+placed in 125 MHz cycles, and it keeps the RTL's decision timing at 125 MHz
+under test. The first line of each run's log names its period. Two assertions
+run in every bench. The one in ``band_detect`` checks that every frame is
+decided 42 cycles after the read of its last sample. The one in
+``dfs_detector`` checks that a frame written without a pause of ``adc_valid``
+is decided within 64 cycles of the read of its first sample. The longest
+distance is 63 cycles at 8.695 ns and exactly 64 at 8.0 ns.
 
-The extra bench ``floor_reset_tb`` (two runs, about 1.5 s each) resets the
-block in every phase of a frame, 24 times a run, and checks at the ports what
-the specification gives after each reset: floors and decisions from a sample
-pattern whose bin powers are exact, every log record, the reset values of the
-readable registers, a request held across the reset's release, and
-``FLOOR_SHIFT`` of 0. It fails on floors that lose their reset and on a
-``FLOOR_SHIFT`` of 0 taken as 2. The sign-off command counts it for coverage
-and mutants but not at a release.
+Extra benches
+-------------
+
+Four extra benches of the same top check what the main bench, which is
+locked, does not reach. The sign-off command counts them for coverage and
+mutants but not at a release. Each was seen to fail on the RTL it was written
+against.
+
+============================ ==================================================
+Bench (runs)                 What it checks
+============================ ==================================================
+``floor_reset_tb`` (2)       resets in every phase of a frame, 24 a run: floors
+                             and decisions from a sample pattern whose bin
+                             powers are exact, every log record, the reset
+                             values of the readable registers, a request held
+                             across the reset's release, ``FLOOR_SHIFT`` of 0
+``floor_noise_tb`` (2)       the reset shaping values under 3 LSB rms of noise
+                             on I and Q for 4,000 frames: at most 3 records,
+                             then tone probes just above and below the decision
+                             level that hold the in-band and adjacent floor sums
+                             within 1.5 times their bins' mean power. It logged
+                             384 records on integer floors and logs none now
+``width_limit_tb`` (2)       a ten-frame pulse, ``MAX_WIDTH`` lowered to 5 with
+                             the detector disabled and enabled again, two more
+                             pulse frames and three of noise: no record, and a
+                             probe after the overlong frames shows that the
+                             floors updated. The old compare logged width 12
+``stream_pause_tb`` (2)      the chirp and pri cases with ``adc_valid`` low for
+                             1 to 12 periods after word 0 to 6 of every other
+                             frame (all 84 pairs, each at least 12 times): the
+                             records and ``SAMPLE_COUNT`` equal the model's. The
+                             old latency assertion stopped it
+============================ ==================================================
+
+``floor_noise_tb`` computes every frame's bin powers itself with the
+specification's arithmetic, since no register reads the floors back. On copies
+of the RTL with scaled floors it caught in-band floors of 1.7 and 0.6 times
+their value and adjacent floors of 0.6, 0.5 and 2 times with every seed tried,
+adjacent floors of 1.9 times with 4 of 6 seeds, and adjacent floors of 1.7
+times with none.
 
 Results
 -------
