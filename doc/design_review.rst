@@ -414,8 +414,8 @@ proofs of each changed unit against its release 1.0 form.
 Review of the speed-grade job
 -----------------------------
 
-The plan for release 1.2 (``clk`` at 8.0 ns with every other target unchanged)
-was reviewed in the same way, by a reviewer who read the requirements, the
+The plan for the 125 MHz speed grade (``clk`` at 8.0 ns with every other
+target unchanged) was reviewed in the same way, by a reviewer who read the requirements, the
 plan's speed-grade section, the earlier findings, the landed specification,
 implementation notes, constraints, tree script and README, and the tree-stage
 and global-route reports of a clean build of release 1.1.
@@ -569,3 +569,143 @@ Findings on release 1.1
        decision commits it, so no port differs outside scan mode. The
        sign-off command sets that mutant aside by rule in our runs.
      - Verification notes (Results); mutant runs of the release 1.2 work.
+
+Findings on the speed-grade work
+--------------------------------
+
+Faults of the design as it stood after the speed-grade work, found after its
+layout. Release 1.2 carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Reset shaping values (``FLOOR_SHIFT`` 8), ``TAPS`` 3, 3 LSB rms of
+       noise and no signal: the integer floors walk down to 0, since every
+       frame with ``P < F`` lowers a floor by at least one, and the in-band
+       decision is high in 69% of the frames (model, 20,000 frames).
+     - serious
+     - Floors with fraction bits (Power, floors and decisions; see D1 and D2
+       for their number and the sums).
+     - ``floor_noise_tb`` (384 records in 4,000 frames before, none after);
+       the model's floor check.
+   * - E2
+     - A pulse open at width 10 when ``MAX_WIDTH`` is lowered to 5 is logged
+       with width 12, since the discard compared for equality.
+     - minor
+     - Discard at or above ``MAX_WIDTH`` (Pulse detector).
+     - ``width_limit_tb``.
+   * - E3
+     - ``adc_valid`` low for one to twelve periods after one of a frame's
+       first seven words: the 64-cycle latency assertion stops the
+       simulation, although the frame is processed correctly.
+     - minor
+     - The bound is asserted on frames written without a pause, and the
+       specification (Decision timing) states what holds with a pause.
+     - ``stream_pause_tb`` (all 84 positions and lengths).
+   * - E4
+     - ``mbist_en`` was held by case analysis in ``func`` and ``mbist`` and
+       timed only in ``shift``, about +0.35 ns at 8.695 ns against its 4.3 ns
+       budget by estimate, and ``scan_en`` was timed in no mode.
+     - serious
+     - ``mbist_en`` is free in ``mbist`` and ``scan_en`` in ``shift``, and
+       the flow's timing stages work in ``mbist``.
+     - Run test-mode-trial (+1.47 ns and +16.66 ns before repair); sign-off's
+       timing in every mode on the release layout.
+   * - E5
+     - The clock-width check judged only nets whose loads were all buffers,
+       so the trunk's tap nets and every net into a clock gate went unjudged.
+     - minor
+     - It judges the tree stage's own choice, buffers or clock gates, and
+       fails when no judged net feeds a gate.
+     - ``check-clock-width`` and its new bad case (a net into a gate
+       narrowed).
+
+Review of the release 1.2 fixes
+-------------------------------
+
+The changed plan (floors, the pulse discard, decision timing with a pause,
+the timing modes and the outline) was reviewed in the same way, by a reviewer
+who read only the requirements and the specification and interface as
+changed, and who modelled the floor and decision loop over millions of
+frames. The rows give the review's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Decisions on the sum of the floors' integer parts: at a mean bin power
+       of 0.95 (about 1 LSB rms) every part is 0, ``F_in`` is 0, the
+       threshold falls to ``S_in`` of about 11, and noise gives about
+       2 x 10^-2 detections a frame.
+     - serious
+     - The sums are taken with the fraction bits and cut to integers once.
+     - ``floor_noise_tb`` at weak noise.
+   * - D2
+     - With 15 fraction bits at ``FLOOR_SHIFT`` 15 the step keeps a dead band
+       of one unit: a mean power of 0.88 leaves the floor at 0 and one of
+       1.67 at 1.0.
+     - serious
+     - 19 fraction bits, within 1/16 of the mean at every ``FLOOR_SHIFT``.
+     - The model's floor check (``make model-check``, with 15 bits seen to
+       fail); the bench matches the model bit for bit.
+   * - D3
+     - ``tx_active`` falls, then ``adc_valid`` pauses for 1 us: frames holding
+       samples of our own transmission are decided after the guard has
+       ended and are logged. A pause of more than about 24 cycles at 115 MHz
+       right after a transmission is enough. A one-sample gap beside a strong
+       adjacent carrier also raises the in-band power of the frame across it
+       by 24 to 28 dB.
+     - serious
+     - None in the design. A paused frame is processed like any other, as the
+       interface allows ``adc_valid`` to fall at any time, and the
+       requirements' stream never pauses. The integration notes ask the ADC
+       side not to pause ``adc_valid`` within one guard of the end of a
+       transmission, or software to raise ``GUARD`` by the longest pause.
+     - Open item in the README.
+   * - D4
+     - ``mbist`` is fixed at 115 MHz while a 125 MHz grade would need 8.0 ns
+       there too.
+     - minor
+     - Release 1.2 runs at 115 MHz in every mode. A speed grade sets both
+       periods.
+     - Sign-off modes of the release layout.
+   * - D5
+     - The text did not say that ``mbist`` defines ``adc_clk`` and the sample
+       bus budgets as ``func`` does.
+     - minor
+     - Stated in the specification's modes paragraph; the SDC shares them.
+     - ``flow-check`` in every mode (no unconstrained endpoint).
+   * - D6
+     - A pulse open at width 100 while ``MAX_WIDTH`` is lowered to 50 and the
+       next frame is low: the text did not say whether a record of width 100
+       is logged, and the RTL logged it.
+     - minor
+     - A pulse that closes at or above ``MAX_WIDTH`` is discarded.
+     - ``width_limit_tb`` (second case).
+   * - D7
+     - A lasting noise rise of 30 dB with our own transmission every 300 us:
+       each blank ends the overlong state, so the floors never learn, and a
+       pulse of about 1,400 frames is logged every 300 us.
+     - minor
+     - None: the overlong state ends at a blanked frame as specified since
+       release 1.0, and changing it is a new feature. Listed as an open item.
+     - Open item in the README.
+   * - D8
+     - The Budgets row still capped release 1.2 at 20,000 um2 of additions
+       on release 1.1's outline.
+     - minor
+     - The row gives the speed grade's cap and release 1.2's outline.
+     - Specification, Budgets.

@@ -37,8 +37,8 @@ both clocks run at 40 ns (25 MHz) from their own ports with ``test_mode`` at 1.
 ``scan_en`` is left free there, so its rise and fall into every scan flop and
 clock gate are timed at the shift clock together with the capture paths. Each
 scan chain holds registers of one clock only, so no lockup latches are needed.
-In ``mbist`` the core clock runs at 115 MHz with ``scan_en`` and ``test_mode``
-at 0 and ``mbist_en`` free, because ``mbist_en`` rises and falls at the core
+In ``mbist`` both clocks and every port budget are as in ``func``, with
+``scan_en`` and ``test_mode`` at 0 and ``mbist_en`` free, because ``mbist_en`` rises and falls at the core
 clock and every register it switches must see the change in the same cycle.
 That mode also times every functional path, so the timing stages of the flow
 work in it. Uncertainty is 260 ps for setup and 50 ps for hold in every mode.
@@ -162,9 +162,9 @@ Power, floors and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``S_in`` is the sum of ``P`` over the in-band bins and ``S_adj`` over the
-adjacent bins. The eight floors ``G[b]`` have 32 integer and 15 fraction bits
-and reset to 2^47 - 1. ``F[b] = G[b] >> 15`` is a floor's integer part, and
-``F_in`` and ``F_adj`` are the sums of ``F`` over the same bins. Comparisons are made on
+adjacent bins. The eight floors ``G[b]`` have 32 integer and 19 fraction bits
+and reset to 2^51 - 1. ``F_in`` and ``F_adj`` are the sums of ``G`` over the
+same bins, shifted right by 19, so that only the sum is cut to an integer. Comparisons are made on
 a logarithm with 16 steps an octave (0.188 dB a step):
 ``lg(0) = 0`` and otherwise ``lg(x) = 16 e + f``, where ``e`` is the position of
 the leading one of ``x`` and ``f`` the four bits below it (zero-filled where
@@ -174,19 +174,22 @@ the leading one of ``x`` and ``f`` the four bits below it (zero-filled where
 * The adjacent decision is ``lg(S_adj) >= lg(F_adj) + ADJ_OFFSET``.
 * A frame's decisions use the floors as they were before that frame. After the
   decision, each floor is updated as
-  ``G[b] = G[b] + ((P[b] * 2^15 - G[b]) >>> FLOOR_SHIFT)``, unless the frame is blanked
+  ``G[b] = G[b] + ((P[b] * 2^19 - G[b]) >>> FLOOR_SHIFT)``, unless the frame is blanked
   or its in-band decision is high. While the pulse detector is in its overlong
   state, as it stood before the frame, the floors update on every frame that is
   not blanked. That lets the floor
   rise after a lasting change of noise, which would otherwise hold the decision
   high for ever.
 
-The fraction bits let every floor settle at the mean power of its bin for any
-``FLOOR_SHIFT`` from 1 to 15. The shift rounds toward minus infinity, so an
-integer floor would fall by at least one in every frame with ``P < F`` and rise
-only when ``P - F`` reaches 2^FLOOR_SHIFT. Under noise weaker than about
-2^FLOOR_SHIFT it would walk down to zero, and the decisions would then fire on
-noise alone.
+The fraction bits let every floor settle within 1/16 of the mean power of its
+bin for any ``FLOOR_SHIFT`` from 1 to 15, however weak the noise. The shift
+rounds toward minus infinity, so a floor with ``k`` fraction bits falls in
+every frame with ``P`` below it and rises only when ``P`` exceeds it by
+2^(FLOOR_SHIFT - k). With no fraction bits a floor walks down to zero under
+noise weaker than about 2^FLOOR_SHIFT, and with 15 it does so at
+``FLOOR_SHIFT`` 15 under a mean power below one. A zero floor lets the
+decisions fire on noise alone, and so would four floors under one unit each
+if they were cut to integers before the sum.
 
 Floors are frozen in detected frames because a long chirped pulse (100 us, 500
 frames) would otherwise raise the floor to the pulse's own level and end the
@@ -252,7 +255,9 @@ timestamp, and holds at most one open pulse.
 * A pulse whose width reaches ``MAX_WIDTH`` frames, or passes it because
   ``MAX_WIDTH`` was lowered while the pulse was open, is discarded at that frame
   and the detector enters its overlong state, which lasts until a frame with the
-  in-band decision low or a blanked frame.
+  in-band decision low or a blanked frame. A pulse that closes with a width at
+  or above a lowered ``MAX_WIDTH`` is discarded too, so no record is wider than
+  ``MAX_WIDTH`` at the time it closes.
 * A frame with the discontinuity mark discards an open pulse without logging it.
 * A pulse is chirped when its start and end bins differ.
 
@@ -525,19 +530,22 @@ utilization of 53.1% for the same cells. The die's bounding box is 2997.1 x
 from 1481.8 x 926.1 um, and every pin and tap moves with the edges (see the
 integration notes). The placement check uses the growth of 7.6%.
 
-Release 1.2 keeps 15 fraction bits in each noise floor (Power, floors and
-decisions), about 26,000 um2 more cells at synthesis. A trial of its RTL on the
-release 1.1 outline (run floor-area-trial) reached 1,160,500 um2 of cells at
-global route, 54.0% of that L and outside the band. At 53% the L core is
+Release 1.2 keeps 19 fraction bits in each noise floor and sums the floors
+with them (Power, floors and decisions), 32,900 um2 more cells at synthesis
+(1,921,996 against 1,889,110 um2 at the floorplan). A trial with 15 fraction
+bits on the release 1.1 outline (run floor-area-trial) reached 1,160,500 um2
+of cells at global route, 54.0% of that L and outside the band, and the last
+four bits and the sums add about 7,100 um2 at synthesis, so about 1,171,000
+um2 are expected routed. At 53% the L core is
 
-    (1.160 + 1.009) / 0.53 = 4.093 mm2 = 1.2 x H^2, H = 1.847 mm.
+    (1.171 + 1.009) / 0.53 = 4.113 mm2 = 1.2 x H^2, H = 1.851 mm.
 
-The outline takes H = 1.845 mm, rounded to 244 row pairs (H = 1844.6 um) and W
-= 1.6 H on the site grid (2951.0 um), an L core of 4,082,700 um2. The die's
-bounding box is 3021.1 x 1920.2 um, 5,801,200 um2, within the specification's
-5,870,000 um2. The notch grows with the L to 1475.5 x 922.3 um, and every pin
-and tap moves with the edges (see the integration notes). The placement check
-keeps the growth of 7.6%.
+The outline takes 245 row pairs (H = 1852.2 um), which is release 1.0's
+outline: W = 2963.5 um, an L core of 4,116,700 um2, a die box of 3033.6 x
+1927.8 um (5,848,200 um2, within the specification's 5,870,000 um2) and a
+notch of 1481.8 x 926.1 um. Every pin and tap moves with the edges against
+release 1.1 (see the integration notes). The placement check keeps the growth
+of 7.6%.
 
 * The die is the six-corner polygon where the tools accept it. Otherwise it is
   the box with the notch blocked on every layer, and the LEF marks the L with
@@ -631,9 +639,9 @@ cells              32,000 placed planned, 64,000 ceiling. Release 1.0 placed
 area               the net additions of the speed grade (pipeline registers,
                    upsizing, hold cells) at most 20,000 um2 of cells, with the
                    removed balancing chains counted against them. Release
-                   1.2's floor fraction bits add about 26,000 um2 at synthesis,
-                   so its outline grows to H = 1845 um (Floorplan) to keep the
-                   routed utilization within 52.5 to 53.5%
+                   1.2's floor fraction bits add about 33,000 um2 at synthesis,
+                   so it takes release 1.0's outline (H = 1852.2 um, Floorplan)
+                   to keep the routed utilization within 52.5 to 53.5%
 ================== ===============================================================
 
 The peak workload is the full sample stream, a pulse every 150 us and searches
@@ -786,16 +794,21 @@ and each has an extra bench that fails on the old RTL and passes on the new.
    * - Unit
      - Change
      - Reason and bench
-   * - ``noise_floor``
-     - Each floor keeps 15 fraction bits below its 32 integer bits, and the
-       decisions read the integer part (Power, floors and decisions). The
-       model with these floors writes every case file unchanged.
+   * - ``noise_floor``, ``band_detect``
+     - Each floor keeps 19 fraction bits below its 32 integer bits, and the
+       decisions read the sums of the floors cut to integers (Power, floors
+       and decisions). The model with these floors writes every case file
+       unchanged.
      - With the reset shaping values (``FLOOR_SHIFT`` 8) and 3 LSB rms of
        noise, the integer floors walked down to 0 and the in-band decision
        fired on noise alone. ``floor_noise_tb`` logged 384 records in 4,000
-       frames on the old floors and none on the new.
+       frames on them. With 15 fraction bits and integer parts summed, 1 LSB
+       rms logged 60 records in 4,000 frames, and at ``FLOOR_SHIFT`` 15 a
+       floor over a mean power under one walked to zero (the model's floor
+       check).
    * - ``pulse_detector``
-     - A pulse is discarded when its width reaches or passes ``MAX_WIDTH``.
+     - A pulse is discarded when its width reaches or passes ``MAX_WIDTH``,
+       and when it closes with a width at or above ``MAX_WIDTH``.
      - A pulse open when ``MAX_WIDTH`` was lowered below its width was logged
        when it closed (width 12 over ``MAX_WIDTH`` 5). ``width_limit_tb``.
    * - ``dfs_detector``, ``sample_fifo``

@@ -43,7 +43,7 @@ set ::SRAM_MASTERS [list $::BANK_MASTER $::LOG_MASTER]
 
 # FLOORPLAN (UM)
 # Core: a W x H box less its northeast quadrant (W/2 x H/2), W = ASPECT * H.
-dfs_setting FP_CORE_H      1845.0   ;# 53% of the routed L at global route of release 1.2, see the specification's Floorplan
+dfs_setting FP_CORE_H      1852.5   ;# 53% of the routed L at global route of release 1.2, see the specification's Floorplan
 dfs_setting FP_ASPECT      1.6
 dfs_setting FP_MARGIN      35.0     ;# core to die on every side (power ring inside it)
 dfs_setting FP_DIE_POLYGON 1        ;# 1: six-corner die; 0: box die with the notch blocked

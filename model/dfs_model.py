@@ -10,7 +10,7 @@ import numpy as np
 # BLOCK CONSTANTS
 BRANCHES = 8
 FULL32 = (1 << 32) - 1
-FLOOR_FRACTION = 15
+FLOOR_FRACTION = 19
 IN_BAND = (2, 3, 4, 5)
 ADJACENT = (0, 1, 6, 7)
 BIN_TO_INDEX = (3, 2, 1, 0, 7, 6, 5, 4)
@@ -444,9 +444,8 @@ def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_
     power = bin_power(bin_re, bin_im)
     tx_blanked = tx_blank(starts, tx_windows, config.guard, cycles)
 
-    # floors with FLOOR_FRACTION fraction bits; decisions read the integer part
+    # floors with FLOOR_FRACTION fraction bits; decisions read the integer part of their sums
     fine_floors = [(1 << (32 + FLOOR_FRACTION)) - 1] * BRANCHES
-    floors = [f >> FLOOR_FRACTION for f in fine_floors]
     mark_left = 0
     overlong = False
     open_pulse = None
@@ -466,8 +465,8 @@ def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_
         # decisions on the floors before this frame
         sum_in = sum(frame_power[b] for b in IN_BAND)
         sum_adj = sum(frame_power[b] for b in ADJACENT)
-        floor_in = sum(floors[b] for b in IN_BAND)
-        floor_adj = sum(floors[b] for b in ADJACENT)
+        floor_in = sum(fine_floors[b] for b in IN_BAND) >> FLOOR_FRACTION
+        floor_adj = sum(fine_floors[b] for b in ADJACENT) >> FLOOR_FRACTION
         level = lg(sum_in)
         inband = level >= lg(floor_in) + config.inband_offset
         adjacent = lg(sum_adj) >= lg(floor_adj) + config.adj_offset
@@ -477,9 +476,7 @@ def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_
 
         # floor update, overlong state as it stood before this frame
         if not blanked and (overlong or not inband):
-            fine_floors = [f + (((p << FLOOR_FRACTION) - f) >> config.floor_shift)
-                           for f, p in zip(fine_floors, frame_power)]
-            floors = [f >> FLOOR_FRACTION for f in fine_floors]
+            fine_floors = [floor_step(f, p, config.floor_shift) for f, p in zip(fine_floors, frame_power)]
 
         # pulse detector
         peak_bin = frame_power.index(max(frame_power))
@@ -767,6 +764,31 @@ def check_search():
     return failures
 
 
+def floor_step(fine, power, shift):
+    return fine + (((power << FLOOR_FRACTION) - fine) >> shift)
+
+
+def check_floors():
+    # Each floor must settle at its bin's mean power, within 1/16 unit and 5%, at every
+    # FLOOR_SHIFT, under noise too weak for an integer or a 15-bit fraction to follow.
+    failures = []
+    rng = np.random.default_rng(5)
+    for shift, frames in ((1, 20000), (8, 100000), (15, 250000)):
+        for level in (0.4, 0.9, 1.7, 25.0):
+            power = np.floor(rng.exponential(level + 0.5, frames)).astype(np.int64)
+            mean = float(power.mean())
+            fine = int(mean * (1 << FLOOR_FRACTION))
+            total = 0
+            for k, value in enumerate(power.tolist()):
+                fine = floor_step(fine, value, shift)
+                if 2 * k >= frames:
+                    total += fine
+            settled = total / (frames - (frames + 1) // 2) / (1 << FLOOR_FRACTION)
+            if abs(settled - mean) > 1 / 16 + 0.05 * mean:
+                failures.append("FLOOR_SHIFT %d: floor %.3f against a mean power of %.3f" % (shift, settled, mean))
+    return failures
+
+
 def check_detector():
     failures = []
     config = Config()
@@ -794,7 +816,8 @@ def check_detector():
 def self_test(twiddle):
     checks = (("lg", check_lg), ("arithmetic", lambda: check_arithmetic(twiddle)),
               ("tones", lambda: check_tones(twiddle)), ("histogram", check_histogram),
-              ("engine", check_engine), ("search", check_search), ("detector", check_detector))
+              ("engine", check_engine), ("search", check_search), ("floors", check_floors),
+              ("detector", check_detector))
     failed = 0
     for name, check in checks:
         failures = check()
@@ -815,7 +838,13 @@ def main():
                         help="clk period the cases were written for (default %(default)s)")
     parser.add_argument("--flip-twiddle", type=int, metavar="R",
                         help="negate S of branch twiddle R (to see the self-test fail)")
+    parser.add_argument("--floor-fraction", type=int, metavar="N",
+                        help="keep N fraction bits in the floors (to see the self-test fail)")
     arguments = parser.parse_args()
+
+    if arguments.floor_fraction is not None:
+        global FLOOR_FRACTION
+        FLOOR_FRACTION = arguments.floor_fraction
 
     twiddle = list(TWIDDLE)
     if arguments.flip_twiddle is not None:

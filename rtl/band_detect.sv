@@ -1,6 +1,7 @@
 // In-band and adjacent power against the floors, transmit blanking and the decision timing.
 module band_detect #(
-  parameter int TAPS = 3
+  parameter int TAPS = 3,
+  parameter int FRACTION = 19
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,7 +10,7 @@ module band_detect #(
   input  logic [15:0]      guard,
   input  logic [9:0]       inband_offset,
   input  logic [9:0]       adj_offset,
-  input  logic [7:0][31:0] floors,
+  input  logic [7:0][31+FRACTION:0] floors,
   input  logic             power_valid,
   input  logic             power_first,
   input  logic             power_last,
@@ -51,6 +52,8 @@ module band_detect #(
   logic                     adj_decision_q;
   logic [FINISH_STAGES-1:0] finish_q;
 
+  logic [33+FRACTION:0]     inband_floor_sum;
+  logic [33+FRACTION:0]     adj_floor_sum;
   logic [33:0]              inband_floor_q;
   logic [33:0]              adj_floor_q;
   logic [9:0]               inband_floor_level_q;
@@ -171,6 +174,13 @@ module band_detect #(
   end
 
   // THRESHOLDS
+  // The floors are summed with their fraction bits and cut to integers once, so that four
+  // floors under one unit each do not sum to zero.
+  assign inband_floor_sum = (34+FRACTION)'(floors[2]) + (34+FRACTION)'(floors[3]) +
+                            (34+FRACTION)'(floors[4]) + (34+FRACTION)'(floors[5]);
+  assign adj_floor_sum = (34+FRACTION)'(floors[0]) + (34+FRACTION)'(floors[1]) +
+                         (34+FRACTION)'(floors[6]) + (34+FRACTION)'(floors[7]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inband_floor_q <= '0;
@@ -180,8 +190,8 @@ module band_detect #(
       inband_threshold_q <= '0;
       adj_threshold_q <= '0;
     end else begin
-      inband_floor_q <= 34'(floors[2]) + 34'(floors[3]) + 34'(floors[4]) + 34'(floors[5]);
-      adj_floor_q <= 34'(floors[0]) + 34'(floors[1]) + 34'(floors[6]) + 34'(floors[7]);
+      inband_floor_q <= inband_floor_sum[33+FRACTION:FRACTION];
+      adj_floor_q <= adj_floor_sum[33+FRACTION:FRACTION];
       inband_floor_level_q <= level_of(inband_floor_q);
       adj_floor_level_q <= level_of(adj_floor_q);
       inband_threshold_q <= 11'(inband_floor_level_q) + 11'(inband_offset);

@@ -165,11 +165,13 @@ module dfs_detector #(
   );
 
   // FLOORS AND DECISIONS
+  localparam int FLOOR_FRACTION = 19;          // fraction bits of each floor
+
   logic [3:0]       floor_shift;
   logic [15:0]      guard;
   logic [9:0]       inband_offset;
   logic [9:0]       adj_offset;
-  logic [7:0][31:0] floors;
+  logic [7:0][31+FLOOR_FRACTION:0] floors;
   logic             decision_valid;
   logic             inband_decision;
   logic             adj_decision;
@@ -180,7 +182,9 @@ module dfs_detector #(
   logic [2:0]       strongest_bin;
   logic             overlong;
 
-  noise_floor u_floor (
+  noise_floor #(
+    .FRACTION (FLOOR_FRACTION)
+  ) u_floor (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -196,7 +200,8 @@ module dfs_detector #(
   );
 
   band_detect #(
-    .TAPS (TAPS)
+    .TAPS     (TAPS),
+    .FRACTION (FLOOR_FRACTION)
   ) u_band (
     .clk                (clk),
     .rst_n              (core_rst_n),

@@ -1,5 +1,7 @@
 // Eight per-bin noise floor trackers with freeze on detection and blanking.
-module noise_floor (
+module noise_floor #(
+  parameter int FRACTION = 19
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
@@ -11,12 +13,11 @@ module noise_floor (
   input  logic            inband_decision,
   input  logic            blank,
   input  logic            overlong,
-  output logic [7:0][31:0] floors
+  output logic [7:0][31+FRACTION:0] floors
 );
 
-  // Floors keep 15 fraction bits below the 32 integer bits, so that the shifted
-  // step does not round every floor down to zero under weak noise.
-  localparam int FRACTION = 15;
+  // Floors keep FRACTION bits below the 32 integer bits, so that the shifted
+  // step does not round a floor down to zero under weak noise.
   localparam int WIDTH = 32 + FRACTION;
 
   logic [3:0]         shift;
@@ -178,8 +179,6 @@ module noise_floor (
     end
   end
 
-  for (genvar b = 0; b < 8; b++) begin : g_floor
-    assign floors[b] = floor_q[b][WIDTH-1:FRACTION];
-  end
+  assign floors = floor_q;
 
 endmodule

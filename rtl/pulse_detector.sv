@@ -79,8 +79,9 @@ module pulse_detector (
         overlong_next = 1'b0;
       end else if (open_q) begin
         if (!detect) begin
+          // A pulse as wide as a MAX_WIDTH lowered while it was open closes without a record.
           open_next = 1'b0;
-          close = 1'b1;
+          close = (width_q < width_limit);
         end else if (width_next >= width_limit) begin
           open_next = 1'b0;
           overlong_next = 1'b1;

@@ -5,7 +5,7 @@ module idle_band_detect (
   input  logic [15:0]      guard,
   input  logic [9:0]       inband_offset,
   input  logic [9:0]       adj_offset,
-  input  logic [7:0][31:0] floors,
+  input  logic [7:0][50:0] floors,        // 32 integer and 19 fraction bits
   input  logic             power_valid,
   input  logic [31:0]      power_timestamp,
   input  logic             power_mark,

@@ -16,8 +16,7 @@ module idle_noise_floor (
   logic             scan_en;
   logic             first_q = 1'b1;
 
-  logic [7:0][31:0] floors_a, floors_b;
-  logic [7:0][46:0] fine_a, fine_b;        // with the fraction bits
+  logic [7:0][50:0] floors_a, floors_b;   // 32 integer and 19 fraction bits
 
   assign scan_en = 1'b0;
 
@@ -41,21 +40,19 @@ module idle_noise_floor (
     .*,
     .power_bin (power_bin_a),
     .power     (power_a),
-    .floors      (floors_a),
-    .floors_fine (fine_a)
+    .floors    (floors_a)
   );
 
   noise_floor_new_enable u_b (
     .*,
     .power_bin (power_bin_b),
     .power     (power_b),
-    .floors      (floors_b),
-    .floors_fine (fine_b)
+    .floors    (floors_b)
   );
 
   // OUTPUTS
   always_comb begin
-    assert (fine_a == fine_b);
+    assert (floors_a == floors_b);
   end
 
 endmodule

@@ -19,8 +19,7 @@ module miter_noise_floor (
   logic [31:0]      power;
   logic             scan_en;
 
-  logic [7:0][31:0] floors_old, floors_new;
-  logic [7:0][46:0] fine_old, fine_new;    // with the fraction bits
+  logic [7:0][50:0] floors_old, floors_new;   // 32 integer and 19 fraction bits
 
   // INPUTS
   // Inputs change just after a rising clock edge, as they do when flops drive
@@ -42,14 +41,12 @@ module miter_noise_floor (
   // UNITS
   noise_floor_old_latch u_old (
     .*,
-    .floors      (floors_old),
-    .floors_fine (fine_old)
+    .floors (floors_old)
   );
 
   noise_floor_new_latch u_new (
     .*,
-    .floors      (floors_new),
-    .floors_fine (fine_new)
+    .floors (floors_new)
   );
 
   // OUTPUTS
@@ -57,7 +54,7 @@ module miter_noise_floor (
 
   always_comb begin
     if (started_q) begin
-      assert (fine_old == fine_new);
+      assert (floors_old == floors_new);
     end
   end
 

@@ -39,13 +39,6 @@ RELEASE_PATCHES = {
     "noise_floor": GATING_DIR / "noise_floor_fraction.patch",
 }
 
-# The floors' fraction bits reach the integer floors only through later carries, so a proof
-# that compares the integer floors alone must find their equality by itself, and neither
-# noise_floor proof ended in 25 minutes. The copies of noise_floor also put out the whole
-# floors, and the proofs compare those, which implies the integer floors' equality.
-FINE_FLOORS_PORT = "  output logic [7:0][31:0] floors\n);"
-FINE_FLOORS_WIDTH = re.compile(r"localparam int FRACTION = (\d+);")
-
 GATE = re.compile(r"clock_gate\s+\w+\s*\(\s*\.clk\s*\(clk\),\s*\.enable\s*\((?P<enable>.*?)\),\s*"
                   r"\.test_enable\s*\((?P<test>\w+)\),\s*\.gated_clk\s*\((?P<clock>\w+)\)\s*\);", re.S)
 GATED_BLOCK = r"always_ff @\(posedge {clock} or negedge rst_n\) begin\s*if \(!rst_n\) begin"
@@ -159,25 +152,12 @@ def expose_sram(text, sram_text, name):
     return text[:header_end] + ",\n" + ",\n".join(ports) + text[header_end:]
 
 
-def expose_fine_floors(text, name):
-    fraction = FINE_FLOORS_WIDTH.search(text)
-    if text.count(FINE_FLOORS_PORT) != 1 or not fraction or "floor_q" not in text:
-        raise ProofError(f"{name}: floors port, FRACTION or floor_q not found")
-    width = 32 + int(fraction.group(1))
-    text = text.replace(FINE_FLOORS_PORT, f"  output logic [7:0][31:0] floors,\n"
-                                          f"  output logic [7:0][{width - 1}:0] floors_fine\n);")
-    end = text.rindex("endmodule")
-    return text[:end] + "  assign floors_fine = floor_q;\n\n" + text[end:]
-
-
 def prepare(text, unit, release, model, sram_text):
     name = f"{unit}_{release}_{model}"
     text = strip_assertions(text)
     text, count = re.subn(rf"^module {unit}\b", f"module {name}", text, flags=re.M)
     if count != 1:
         raise ProofError(f"{name}: module {unit} not found")
-    if unit == "noise_floor":
-        text = expose_fine_floors(text, name)
     if unit == "hist_bank":
         text = expose_sram(text, sram_text, name)
     if model == "enable":
