@@ -65,17 +65,23 @@ Bench (runs)                 What it checks
                              powers are exact, every log record, the reset
                              values of the readable registers, a request held
                              across the reset's release, ``FLOOR_SHIFT`` of 0
-``floor_noise_tb`` (2)       the reset shaping values under 3 LSB rms of noise
-                             on I and Q for 4,000 frames: at most 3 records,
-                             then tone probes just above and below the decision
-                             level that hold the in-band and adjacent floor sums
+``floor_noise_tb`` (3)       the reset shaping values under 3 LSB rms of noise
+                             on I and Q for 4,000 frames (two runs) and under
+                             1 LSB rms (one run): at most 3 records, then tone
+                             probes just above and below the decision level
+                             that hold the in-band and adjacent floor sums
                              within 1.5 times their bins' mean power. It logged
-                             384 records on integer floors and logs none now
-``width_limit_tb`` (2)       a ten-frame pulse, ``MAX_WIDTH`` lowered to 5 with
-                             the detector disabled and enabled again, two more
-                             pulse frames and three of noise: no record, and a
-                             probe after the overlong frames shows that the
-                             floors updated. The old compare logged width 12
+                             384 records at 3 LSB rms on integer floors, 48 to
+                             70 at 1 LSB rms on floors with integer parts
+                             summed, and none now
+``width_limit_tb`` (3)       a ten-frame pulse, ``MAX_WIDTH`` lowered to 5 with
+                             the detector disabled and enabled again, then two
+                             more pulse frames and three of noise (two runs):
+                             no record, and a probe after the overlong frames
+                             shows that the floors updated. The old compare
+                             logged width 12. In the third run the next frame
+                             is noise, so the pulse closes at width 10: no
+                             record, where the old rule logged it
 ``stream_pause_tb`` (2)      the chirp and pri cases with ``adc_valid`` low for
                              1 to 12 periods after word 0 to 6 of every other
                              frame (all 84 pairs, each at least 12 times): the
@@ -83,7 +89,9 @@ Bench (runs)                 What it checks
                              old latency assertion stopped it
 ============================ ==================================================
 
-``floor_noise_tb`` computes every frame's bin powers itself with the
+At 1 LSB rms the adjacent floor sum is about 1.25 and ``lg`` of 1 equals
+``lg`` of 0, so the adjacent probes cannot tell a trained floor from a lost one
+there and are skipped with a printed reason. ``floor_noise_tb`` computes every frame's bin powers itself with the
 specification's arithmetic, since no register reads the floors back. On copies
 of the RTL with scaled floors it caught in-band floors of 1.7 and 0.6 times
 their value and adjacent floors of 0.6, 0.5 and 2 times with every seed tried,

@@ -78,19 +78,19 @@ top = "floor_reset_tb"
 files = ["tb/floor_reset_tb.sv"]
 plusargs = ["+seed=1 +floor_shift=2", "+seed=2 +floor_shift=0"]
 
-# Reset shaping values under 3 LSB rms of noise: at most 3 records in 4,000 frames, and tone
-# probes that place the in-band and adjacent floors within 1.5 times their bins' mean power.
+# Under 3 LSB rms of noise, and 1 LSB rms with every floor under one, at most 3 records in 4,000
+# frames. Tone probes then hold the floor sums within 1.5 times their bins' mean power.
 [[extra_bench]]
 top = "floor_noise_tb"
 files = ["tb/floor_noise_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +noise_rms=1"]
 
-# MAX_WIDTH lowered under an open pulse of ten frames: the pulse is discarded, not logged, and
-# the overlong frames raise the floors so that a probe after them stays undetected.
+# MAX_WIDTH lowered to 5 under an open ten-frame pulse, which the next frames extend or close.
+# Neither is logged, and after the overlong frames a probe stays under the raised floors.
 [[extra_bench]]
 top = "width_limit_tb"
 files = ["tb/width_limit_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+scenario=close +seed=3"]
 
 # Case streams with adc_valid low for 1 to 12 periods after word 0 to 6 of every other frame:
 # no assertion stops the run, and the records equal the model's for the unpaused stream.

@@ -69,7 +69,6 @@ module floor_noise_tb;
   // STREAM PLAN
   // The floors are brought down from all ones at FLOOR_SHIFT 1 and then 4 with the detector
   // disabled, and then follow the noise at the reset value of 8.
-  localparam int SIGMA         = 3;
   localparam int FAST_FRAMES   = 64;
   localparam int MEDIUM_FRAMES = 192;
   localparam int NOISE_FRAMES  = 4000;
@@ -88,12 +87,16 @@ module floor_noise_tb;
 
   // With the floors at the mean power, noise alone crosses the offset of about 10 dB over the
   // sum of four bins far less often than once in a million frames. Floors that have fallen to
-  // zero log about 100 pulses a millisecond, here about 400.
+  // zero log about 100 pulses a millisecond, here about 400. At 1 LSB rms the in-band floors
+  // sum to about 3.6, so F_in is 3 and a frame needs an S_in of 29, while the largest in
+  // 12,000 frames of that noise was 18. Integer parts summed before the cut give an F_in of 0
+  // there, and an S_in of 11 then fires about 60 times.
   localparam int NOISE_RECORD_LIMIT = 3;
 
-  // The floors must lie within a factor of 1.5 (1.8 dB) of the mean power of their bins. The
-  // integer part of a floor is up to one below its value, which is 15% of a bin's power at
-  // this noise level.
+  // The floor sums must lie within a factor of 1.5 (1.8 dB) of the mean power of their bins.
+  // Cutting a sum to an integer takes up to one off it, 5% of the adjacent sum at 3 LSB rms
+  // and 19% at 1 LSB rms (1.23 cut to 1). Where that cut alone passes the bound, as for the
+  // in-band sum at 0.7 LSB rms (1.96 cut to 1), the probes are skipped.
   localparam real RATIO = 1.5;
 
   // Bins 0 to 7 are centred on (b - 3.5) x 5 MHz
@@ -118,6 +121,8 @@ module floor_noise_tb;
   real    clk_period_ns = 8.695;
   real    adc_phase_ns = 0.0;
   int     seed = 1;
+  real    noise_rms = 3.0;
+  int     sigma = 768;        // noise_rms in 1/256 LSB
   int     taps = 3;
   longint cycle = 0;
   longint watchdog_cycles = 1_000_000;
@@ -215,12 +220,12 @@ module floor_noise_tb;
     return random_state;
   endfunction
 
-  function automatic int gaussian(input int sigma);
+  function automatic int gaussian();
     longint sum;
     sum = 0;
     for (int k = 0; k < 12; k++)
       sum += longint'(next_random() >> 16);
-    return int'((longint'(sigma) * (sum - 393216) + 32768) >>> 16);
+    return int'((longint'(sigma) * (sum - 393216) + 64'sh80_0000) >>> 24);
   endfunction
 
   // Bin centre tones repeat every 16 samples
@@ -435,8 +440,8 @@ module floor_noise_tb;
       random_state = 1;
 
     for (n = 0; n < 8 * NOISE_END; n++) begin
-      stream_i[n] = gaussian(SIGMA);
-      stream_q[n] = gaussian(SIGMA);
+      stream_i[n] = gaussian();
+      stream_q[n] = gaussian();
     end
     stream_powers(0, NOISE_END);
 
@@ -456,8 +461,8 @@ module floor_noise_tb;
              carrier, weak_adj, strong_adj);
 
     for (n = 8 * NOISE_END; n < 8 * TOTAL_FRAMES; n++) begin
-      value_i = gaussian(SIGMA);
-      value_q = gaussian(SIGMA);
+      value_i = gaussian();
+      value_q = gaussian();
       number = probe_at(int'(n / 8));
       if (number >= 0) begin
         case (probe_kind(number))
@@ -490,13 +495,12 @@ module floor_noise_tb;
   // A floor is an exponential average of its bin's power, with the weight 2^-FLOOR_SHIFT, over
   // the frames that are not detected, so the probes raise it too. The averages start at the
   // means of the noise stretch, which they have forgotten long before the probes. Frames are
-  // judged on the integer parts, as the decisions are, since an average that counted the
-  // edges of detected bursts would run away from the floors.
+  // judged on the floor sum cut to an integer, as the decisions are, since an average that
+  // counted the edges of detected bursts would run away from the floors.
   task automatic track_floors();
     real    average [8];
     real    total_in;
     real    total_adj;
-    longint whole_in;
     high_in = new[TOTAL_FRAMES];
     high_adj = new[TOTAL_FRAMES];
     low_in = new[TOTAL_FRAMES];
@@ -509,14 +513,11 @@ module floor_noise_tb;
     for (int frame = NOISE_FIRST; frame < TOTAL_FRAMES; frame++) begin
       total_in = average[2] + average[3] + average[4] + average[5];
       total_adj = average[0] + average[1] + average[6] + average[7];
-      whole_in = 0;
-      for (int b = 2; b < 6; b++)
-        whole_in += longint'($floor(average[b]));
       high_in[frame] = longint'($floor(total_in * RATIO));
       high_adj[frame] = longint'($floor(total_adj * RATIO));
       low_in[frame] = longint'($ceil(total_in / RATIO));
       low_adj[frame] = longint'($ceil(total_adj / RATIO));
-      if (lg(sum_in[frame]) < lg(whole_in) + OFFSET)
+      if (lg(sum_in[frame]) < lg(longint'($floor(total_in))) + OFFSET)
         for (int b = 0; b < 8; b++)
           average[b] += (real'(bin_power[frame][b]) - average[b]) / 256.0;
     end
@@ -629,7 +630,17 @@ module floor_noise_tb;
       end
     end
 
+    if (detect_frames < INBAND_BURST * INBAND_ROUNDS || quiet_frames < INBAND_BURST * INBAND_ROUNDS)
+      fail($sformatf("in-band probes too weak: %0d frames to detect, %0d weak frames", detect_frames, quiet_frames));
+
     // adjacent floor
+    // lg(1) equals lg(0), so under a high bound of 2 no probe can tell a trained adjacent floor
+    // sum from a collapsed one.
+    if ($floor(mean_adj * RATIO) < 2.0) begin
+      $display("floor probes: %0d frames to detect logged, %0d weak frames not, %s %0.2f", detect_frames,
+               quiet_frames, "adjacent probes skipped as lg cannot resolve a mean floor sum of", mean_adj);
+      return;
+    end
     flagged = 0;
     unflagged = 0;
     foreach (records[k]) begin
@@ -651,10 +662,8 @@ module floor_noise_tb;
       unflagged += all_quiet;
     end
 
-    if (detect_frames < INBAND_BURST * INBAND_ROUNDS || quiet_frames < INBAND_BURST * INBAND_ROUNDS ||
-        flagged < ADJ_ROUNDS / 2 || unflagged < ADJ_ROUNDS / 2)
-      fail($sformatf("probes too weak: %0d frames to detect, %0d weak frames, %0d flagged and %0d unflagged records",
-                     detect_frames, quiet_frames, flagged, unflagged));
+    if (flagged < ADJ_ROUNDS / 2 || unflagged < ADJ_ROUNDS / 2)
+      fail($sformatf("adjacent probes too weak: %0d flagged and %0d unflagged records", flagged, unflagged));
     $display("floor probes: %0d frames to detect logged, %0d weak frames not, %0d records flagged adjacent, %0d not",
              detect_frames, quiet_frames, flagged, unflagged);
   endtask
@@ -711,9 +720,13 @@ module floor_noise_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 8.695;
+    if (!$value$plusargs("noise_rms=%f", noise_rms))
+      noise_rms = 3.0;
+    sigma = int'(noise_rms * 256.0);
     void'($urandom(seed));
     adc_phase_ns = real'($urandom_range(24999, 0)) / 1000.0;
-    $display("BENCH floor_noise_tb seed %0d clk %0.3f ns adc phase %0.3f ns", seed, clk_period_ns, adc_phase_ns);
+    $display("BENCH floor_noise_tb seed %0d noise %0.2f LSB rms clk %0.3f ns adc phase %0.3f ns", seed, noise_rms,
+             clk_period_ns, adc_phase_ns);
     clocks_on = 1'b1;
 
     #(300.0);
@@ -747,10 +760,10 @@ module floor_noise_tb;
     read_reg(ADDR_LOG_STATUS, count);
     noise_records = int'(count[31:16]);
     if (noise_records > NOISE_RECORD_LIMIT)
-      fail($sformatf("%0d records logged over %0d frames of %0d LSB rms noise, at most %0d allowed",
-                     noise_records, NOISE_FRAMES, SIGMA, NOISE_RECORD_LIMIT));
-    $display("noise: %0d records over %0d frames of %0d LSB rms noise (at most %0d)", noise_records, NOISE_FRAMES,
-             SIGMA, NOISE_RECORD_LIMIT);
+      fail($sformatf("%0d records logged over %0d frames of %0.2f LSB rms noise, at most %0d allowed",
+                     noise_records, NOISE_FRAMES, noise_rms, NOISE_RECORD_LIMIT));
+    $display("noise: %0d records over %0d frames of %0.2f LSB rms noise (at most %0d)", noise_records, NOISE_FRAMES,
+             noise_rms, NOISE_RECORD_LIMIT);
 
     step = "floor probes";
     wait_frames(TOTAL_FRAMES);
@@ -763,7 +776,11 @@ module floor_noise_tb;
     if (int'(count[31:16]) - noise_records > 4 * PROBES)
       fail($sformatf("%0d records during the probes", int'(count[31:16]) - noise_records));
     read_records(noise_records, int'(count[31:16]));
-    check_probes();
+    if ($floor(mean_in) >= mean_in / RATIO && $floor(mean_adj) >= mean_adj / RATIO)
+      check_probes();
+    else
+      $display("floor probes skipped: the mean floor sums %0.2f and %0.2f lose more than a third when cut to integers",
+               mean_in, mean_adj);
 
     $display("BENCH PASS");
     $finish;

@@ -67,7 +67,9 @@ module width_limit_tb;
   // samples. Noise of 30 LSB rms gives about 900 in every bin, a tone of 1200 in the middle of
   // bin 4 about 5.8e6 and a probe of 400 about 6.4e5. The probe clears the offset of 53 (about
   // 10 dB) over trained floors by 12 dB, and stays 5 dB under it once an overlong frame of the
-  // tone has raised the floors by a sixteenth of its power.
+  // tone has raised the floors by a sixteenth of its power. With +scenario=close the tone ends
+  // with the open pulse, so the first frame after the limit closes it, and the probe after it
+  // is logged like the control probe.
   localparam int SIGMA           = 30;
   localparam int TONE_BIN        = 4;
   localparam int TONE_AMPLITUDE  = 1200;
@@ -87,6 +89,8 @@ module width_limit_tb;
   real    clk_period_ns = 8.695;
   real    adc_phase_ns = 0.0;
   int     seed = 1;
+  string  scenario = "extend";
+  int     more_frames = MORE_FRAMES;
   int     taps = 3;
   longint cycle = 0;
   longint watchdog_cycles = 200_000;
@@ -191,7 +195,7 @@ module width_limit_tb;
   function automatic int tone_amplitude(input int frame);
     if (frame >= CONTROL_FIRST && frame < CONTROL_FIRST + PROBE_FRAMES)
       return PROBE_AMPLITUDE;
-    if (frame >= PULSE_FIRST && frame < HOLD_FRAME + MORE_FRAMES)
+    if (frame >= PULSE_FIRST && frame < HOLD_FRAME + more_frames)
       return TONE_AMPLITUDE;
     if (frame >= PROBE_FIRST && frame < PROBE_FIRST + PROBE_FRAMES)
       return PROBE_AMPLITUDE;
@@ -213,13 +217,15 @@ module width_limit_tb;
   endtask
 
   // RECORD CHECK
-  // Only the control probe may be logged.
+  // The control probe alone is logged, and the late probe too when the pulse closes.
   task automatic check_records();
+    int          expected;
     logic [31:0] count;
     logic [31:0] word0;
     logic [31:0] word1;
     int          frame;
     int          width;
+    expected = (more_frames == 0) ? 2 : 1;
     read_reg(ADDR_LOG_STATUS, count);
     if (count[31:16] > 16'd8)
       fail($sformatf("LOG_STATUS 0x%08h, %0d records logged", count, count[31:16]));
@@ -232,12 +238,19 @@ module width_limit_tb;
         if (width != PROBE_FRAMES || word0 % 8 != 0)
           fail($sformatf("control probe logged at %0d with width %0d, expected %0d and %0d", word0, width,
                          8 * CONTROL_FIRST, PROBE_FRAMES));
+      end else if (frame == PULSE_FIRST && more_frames == 0) begin
+        fail($sformatf("pulse at %0d closed in frame %0d and logged with width %0d over MAX_WIDTH %0d", word0,
+                       HOLD_FRAME, width, LOWERED_WIDTH));
       end else if (frame == PULSE_FIRST) begin
         fail($sformatf("pulse at %0d logged with width %0d over MAX_WIDTH %0d, not discarded in frame %0d",
                        word0, width, LOWERED_WIDTH, HOLD_FRAME));
-      end else if (frame >= HOLD_FRAME && frame < HOLD_FRAME + MORE_FRAMES) begin
+      end else if (frame >= HOLD_FRAME && frame < HOLD_FRAME + more_frames) begin
         fail($sformatf("pulse of width %0d opened at frame %0d, where the overlong state should hold", width,
                        frame));
+      end else if (frame == PROBE_FIRST && more_frames == 0) begin
+        if (width != PROBE_FRAMES || word0 % 8 != 0)
+          fail($sformatf("late probe logged at %0d with width %0d, expected %0d and %0d", word0, width,
+                         8 * PROBE_FIRST, PROBE_FRAMES));
       end else if (frame >= PROBE_FIRST && frame < PROBE_FIRST + PROBE_FRAMES) begin
         fail($sformatf("probe at %0d logged with width %0d, so the floors did not follow the overlong frames",
                        word0, width));
@@ -245,8 +258,8 @@ module width_limit_tb;
         fail($sformatf("record %0d at %0d with width %0d was not expected", k, word0, width));
       end
     end
-    if (count[31:16] != 16'd1)
-      fail($sformatf("%0d records logged, expected the control probe alone", count[31:16]));
+    if (int'(count[31:16]) != expected)
+      fail($sformatf("%0d records logged, expected %0d", count[31:16], expected));
   endtask
 
   // CLOCKS
@@ -299,9 +312,16 @@ module width_limit_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 8.695;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "extend";
+    if (scenario == "close")
+      more_frames = 0;
+    else if (scenario != "extend")
+      fail($sformatf("unknown scenario %s, expected extend or close", scenario));
     void'($urandom(seed));
     adc_phase_ns = real'($urandom_range(24999, 0)) / 1000.0;
-    $display("BENCH width_limit_tb seed %0d clk %0.3f ns adc phase %0.3f ns", seed, clk_period_ns, adc_phase_ns);
+    $display("BENCH width_limit_tb %s seed %0d clk %0.3f ns adc phase %0.3f ns", scenario, seed, clk_period_ns,
+             adc_phase_ns);
     clocks_on = 1'b1;
 
     #(300.0);
@@ -349,8 +369,12 @@ module width_limit_tb;
     expect_reg(ADDR_SAMPLE_COUNT, 32'(8 * TOTAL_FRAMES), 32'hFFFF_FFFF, "SAMPLE_COUNT after the stream");
     check_records();
 
-    $display("width_limit_tb: open pulse of %0d frames discarded at MAX_WIDTH %0d, probe at frame %0d undetected, %s",
-             OPEN_FRAMES, LOWERED_WIDTH, PROBE_FIRST, "control probe alone logged");
+    if (more_frames == 0)
+      $display("width_limit_tb: pulse of %0d frames closed unlogged at MAX_WIDTH %0d, probe at frame %0d logged",
+               OPEN_FRAMES, LOWERED_WIDTH, PROBE_FIRST);
+    else
+      $display("width_limit_tb: open pulse of %0d frames discarded at MAX_WIDTH %0d, probe at frame %0d undetected, %s",
+               OPEN_FRAMES, LOWERED_WIDTH, PROBE_FIRST, "control probe alone logged");
     $display("BENCH PASS");
     $finish;
   end
