@@ -131,6 +131,23 @@ was 1. The difference shows only with ``scan_en`` at 1, which opens the floor's
 clock gate in every cycle. ``floor_reset_tb`` was written for this mutant and
 does not catch it either.
 
+Mutant 99 of the control draw inverts bit 3 of the default input of the
+7-bit multiplexer that drives ``diff_target_next[7:1]`` in ``fft8``. In the RTL
+this is ``diff_target_next[4]``, so work entry 4 is also written with the
+butterfly difference in steps 0, 2, 12, 13 and 14. Entry 4 is written by the
+difference of step 4, read in steps 8 and 10, and leaves as y4 (bin 2) in step
+11. The extra writes therefore land either before the step-4 write with no read
+in between, or after the entry has left, and no test at the ports can detect
+the mutant. A one-off SymbiYosys equivalence check of ``fft8`` against the
+mutated copy, outside the repository, showed this. It used the gating proofs'
+copies (gates as register enables, multiplier stand-ins), compared every output
+in every cycle from a common reset, and passed by k-induction at depth 3 in
+about one minute, both with ``scan_en`` held low and with it free. The same
+check fails on the outputs after 24 steps when the default sets bit 3 instead,
+since entry 3 is then overwritten in step 2 before step 3 reads it. The
+sign-off command's own proof of the mutant did not finish in its minute, so it
+counts the mutant as a survivor.
+
 The mutant that holds the log's MBIST hold-off term at its functional value
 survived earlier runs. A record does reach that gate during MBIST, in the first
 MBIST cycle, when its pulse closed in the cycle in which ``mbist_en`` rose. The

@@ -31,8 +31,11 @@ utilization of the L           52.98%           54.02%
 ============================== ================ ================
 
 The worst setup endpoints were ``u_search.sum_q[22]`` and ``[21]``. The
-utilization is above the band of 52.5 to 53.5%, so the outline grows to H =
-1845 um (244 row pairs, commit cd3763e), as derived in the specification's
-Floorplan section. With ``ABC_AREA`` set, ABC's clock period of 8000 or 8695 ps
+utilization is above the band of 52.5 to 53.5%, so the outline grew to H =
+1845 um (244 row pairs, commit cd3763e; run thirteenth-pass reached 53.10% on
+it at global route). The floors' last four fraction bits and sums then added
+about 7,100 um2 more at synthesis, and the outline became 245 row pairs (H =
+1852.2 um, release 1.0's outline, commit 0467535), as derived in the
+specification's Floorplan section. With ``ABC_AREA`` set, ABC's clock period of 8000 or 8695 ps
 gives the same netlist (1,914,854 um2 at the floorplan either way), and it
 goes back to 8695 ps.

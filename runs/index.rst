@@ -319,3 +319,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - not routed
      - see record (54.02% of the L)
      - ``floor_area_trial.rst``
+   * - thirteenth-pass
+     - 1e9dd7a
+     - make signoff, clean checkout; stopped in detailed route
+     - +0.10
+     - 0.00
+     - met
+     - 0
+     - not routed
+     - see record (53.10% of the L)
+     - ``thirteenth_pass.rst``
