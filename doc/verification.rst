@@ -325,7 +325,13 @@ comparisons of ``hist_bank``, ``bin_power`` and ``noise_floor``, and as register
 enables in the other proofs, where the multipliers of ``pfb_filter``, ``fft8``
 and ``bin_power`` are also replaced in both copies by the concatenation of their
 operands. ``scan_en`` is held low throughout, and the SRAM macro of
-``hist_bank`` is cut out, with one read data input for both copies. The nine
+``hist_bank`` is cut out, with one read data input for both copies. Release
+1.0's ``noise_floor`` first takes the floors' fraction bits from a committed
+patch, so that its copy has today's function without the new gates. The two
+``noise_floor`` proofs compare the whole floors and the candidate floors, and
+run with one fraction bit in place of 19: no enable, valid bit or bin select
+reads a floor or power bit, so gating that holds at one width holds at every
+width, and at 19 bits the solver took from 3 to over 25 minutes. The nine
 proofs take about six minutes on two cores, and ``make prove-gating-bad`` shows
 the bank's proof failing when ``stage_valid_q`` is dropped from its gate's
 enable.

@@ -16,7 +16,8 @@ module idle_noise_floor (
   logic             scan_en;
   logic             first_q = 1'b1;
 
-  logic [7:0][50:0] floors_a, floors_b;   // 32 integer and 19 fraction bits
+  logic [7:0][32:0] floors_a, floors_b;   // 32 integer bits and one fraction bit
+  logic [7:0][32:0] candidates_a, candidates_b;
 
   assign scan_en = 1'b0;
 
@@ -36,23 +37,31 @@ module idle_noise_floor (
   end
 
   // UNITS
-  noise_floor_new_enable u_a (
+  // One fraction bit in place of 19, as in miter_noise_floor.
+  noise_floor_new_enable #(
+    .FRACTION (1)
+  ) u_a (
     .*,
     .power_bin (power_bin_a),
     .power     (power_a),
-    .floors    (floors_a)
+    .floors     (floors_a),
+    .candidates (candidates_a)
   );
 
-  noise_floor_new_enable u_b (
+  noise_floor_new_enable #(
+    .FRACTION (1)
+  ) u_b (
     .*,
     .power_bin (power_bin_b),
     .power     (power_b),
-    .floors    (floors_b)
+    .floors     (floors_b),
+    .candidates (candidates_b)
   );
 
   // OUTPUTS
   always_comb begin
     assert (floors_a == floors_b);
+    assert (candidates_a == candidates_b);
   end
 
 endmodule

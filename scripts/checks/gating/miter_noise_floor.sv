@@ -19,7 +19,8 @@ module miter_noise_floor (
   logic [31:0]      power;
   logic             scan_en;
 
-  logic [7:0][50:0] floors_old, floors_new;   // 32 integer and 19 fraction bits
+  logic [7:0][32:0] floors_old, floors_new;   // 32 integer bits and one fraction bit
+  logic [7:0][32:0] candidates_old, candidates_new;
 
   // INPUTS
   // Inputs change just after a rising clock edge, as they do when flops drive
@@ -39,14 +40,23 @@ module miter_noise_floor (
   assign scan_en = 1'b0;
 
   // UNITS
-  noise_floor_old_latch u_old (
+  // One fraction bit in place of 19. No enable, valid bit or bin select reads a floor or
+  // power bit, so gating that holds at one width holds at every width; with 19 bits the
+  // solver took from 3 to over 25 minutes.
+  noise_floor_old_latch #(
+    .FRACTION (1)
+  ) u_old (
     .*,
-    .floors (floors_old)
+    .floors     (floors_old),
+    .candidates (candidates_old)
   );
 
-  noise_floor_new_latch u_new (
+  noise_floor_new_latch #(
+    .FRACTION (1)
+  ) u_new (
     .*,
-    .floors (floors_new)
+    .floors     (floors_new),
+    .candidates (candidates_new)
   );
 
   // OUTPUTS
@@ -55,6 +65,7 @@ module miter_noise_floor (
   always_comb begin
     if (started_q) begin
       assert (floors_old == floors_new);
+      assert (candidates_old == candidates_new);
     end
   end
 

@@ -152,12 +152,28 @@ def expose_sram(text, sram_text, name):
     return text[:header_end] + ",\n" + ",\n".join(ports) + text[header_end:]
 
 
+# The candidate floors are compared beside the floors, so that the proofs hold an invariant
+# close to their property.
+CANDIDATES_PORT = "  output logic [7:0][31+FRACTION:0] floors\n);"
+
+
+def expose_candidates(text, name):
+    if text.count(CANDIDATES_PORT) != 1 or "candidate_bus" not in text:
+        raise ProofError(f"{name}: floors port or candidate_bus not found")
+    text = text.replace(CANDIDATES_PORT, "  output logic [7:0][31+FRACTION:0] floors,\n"
+                                         "  output logic [7:0][31+FRACTION:0] candidates\n);")
+    end = text.rindex("endmodule")
+    return text[:end] + "  assign candidates = candidate_bus;\n\n" + text[end:]
+
+
 def prepare(text, unit, release, model, sram_text):
     name = f"{unit}_{release}_{model}"
     text = strip_assertions(text)
     text, count = re.subn(rf"^module {unit}\b", f"module {name}", text, flags=re.M)
     if count != 1:
         raise ProofError(f"{name}: module {unit} not found")
+    if unit == "noise_floor":
+        text = expose_candidates(text, name)
     if unit == "hist_bank":
         text = expose_sram(text, sram_text, name)
     if model == "enable":
