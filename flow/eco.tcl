@@ -117,6 +117,50 @@ puts "clock nets over [format %.3f $::ECO_CLOCK_SLEW] ns at slow: [llength $cloc
 foreach row $clock_rows { puts "  $row" }
 foreach row $clock_left { puts "  left: $row" }
 
+# LONG NETS ON FAILING PATHS
+# Global route reads some long nets of the register read paths far below their extracted
+# capacitance. In run fourteenth-pass a nand2_1 drove 207 fF at 1.3 ns of slew, and
+# reg_rdata read -2.06 ns on the first route where global route read +0.10 ns. The repair
+# cannot buffer here (RSZ-0075 on every attempt) and only resizes, which left -0.62 ns. So
+# before the repair, every net of a failing path at slow whose driver is a cell, which weighs
+# over ECO_PATH_CAP and whose loads see over ECO_PATH_SLEW gets a buffer beside its driver,
+# so that the weak driver sees only the buffer's input.
+dfs_setting ECO_PATH_CAP  0.03   ;# pF; lighter nets of failing paths keep their driver alone
+dfs_setting ECO_PATH_SLEW 0.5    ;# ns at slow
+set ::ECO_PATH_BUFFER sg13g2_buf_8
+set path_nets {}
+set path_scene [sta::find_scene slow]
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    set pins [lreverse [$path pins]]
+    foreach pin [lrange $pins [lsearch -exact $pins $start] end] {
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        set sta_net [$pin net]
+        if {$sta_net eq "NULL" || [dict exists $path_nets [get_full_name $sta_net]]} continue
+        if {[$sta_net capacitance $path_scene max] * 1e12 <= $::ECO_PATH_CAP} continue
+        set slew 0.0
+        foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+        if {$slew > $::ECO_PATH_SLEW} {
+            dict set path_nets [get_full_name $sta_net] [list $sta_net [sta::sta_to_db_inst [$pin instance]]]
+        }
+    }
+}
+set path_buffers 0
+dict for {name entry} $path_nets {
+    lassign $entry sta_net inst
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] ix iy
+    insert_buffer -net $sta_net -buffer_cell $::ECO_PATH_BUFFER \
+        -location [list [expr {$ix / 1000.0}] [expr {$iy / 1000.0}]] \
+        -buffer_name eco_path_buffer_$path_buffers -net_name eco_path_net_$path_buffers
+    incr path_buffers
+}
+puts "long nets on failing paths: $path_buffers buffers added"
+
 # REPAIR
 # Slew and capacitance first, then setup and hold, then slew and capacitance again. Nets that a repair changes are timed
 # without wires from here on, hence the setup margin. Port buffers stay. Only the cells that
