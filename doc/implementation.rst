@@ -164,8 +164,13 @@ Stages
   between the buffer that it relieves and its loads, and a parent smaller than
   ``buf_16`` takes that cell. The margin of 0.05 ns is what the ECO's own route
   moved one untouched net (0.166 to 0.201 ns at slow, run ninth-pass and its
-  ECO trial). The stage then repairs slew, capacitance, setup and hold
-  against them, then slew and capacitance again behind the new hold cells. A
+  ECO trial). Each net of a failing setup path at slow that weighs over
+  30 fF and whose loads see over 0.5 ns gets a ``buf_8`` beside its driver
+  first. Global route read some long nets of the register read paths far
+  below their extracted capacitance, and the first route then missed by
+  2.057 ns on ``u_regs.reg_rdata`` where global route had met setup, while
+  the repair could only resize there (run fourteenth-pass). The stage then
+  repairs slew, capacitance, setup and hold against them, then slew and capacitance again behind the new hold cells. A
   driver whose net is still over the capacitance margin, or whose loads on a
   net over 50 fF are still over the slew margin, then takes the next stronger
   cell of its function, or a buffer beside it where there is none, because the
