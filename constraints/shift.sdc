@@ -22,3 +22,15 @@ if {![file exists [file join $dfs_sdc_dir common.sdc]] && [info exists ::env(FLO
     set dfs_sdc_dir [file join $::env(FLOW_ROOT) constraints]
 }
 source [file join $dfs_sdc_dir common.sdc]
+
+# ---- scan_en into chain 7
+# Each chain takes scan_en at its own shift clock, so in this mode scan_en also counts from
+# adc_clk, and a path from one clock's budget to the other clock's registers is not a path:
+# the tester aligns scan_en with the clock of the chain that takes it.
+set dfs_scan_en [dfs_sdc_need ports scan_en]
+set_input_delay {*}$dfs_adc_outside -max $dfs_other_io -add_delay $dfs_scan_en
+set_input_delay {*}$dfs_adc_outside -min 0.0 -add_delay $dfs_scan_en
+# scan_en counted from clk, into adc_clk registers: not a path (see above).
+set_false_path -from [get_clocks clk] -through $dfs_scan_en -to [get_clocks adc_clk]
+# scan_en counted from adc_clk, into clk registers: not a path (see above).
+set_false_path -from [get_clocks adc_clk] -through $dfs_scan_en -to [get_clocks clk]
