@@ -7,8 +7,11 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
 
 # MODE
-# Shift mode: scan_en is left free, so that its rise and fall into every scan flop and
-# clock gate are timed at the shift clock, and the capture paths with them.
+# Shift mode: scan_en at 1, every scan flop takes its scan input and the clock gates are open.
+# Free here, scan_en would reach chain 7 from clk's budget as a crossing, which no bound of at
+# most 8 ns covers with its 16 ns budget. The own check check-scan-enable times its rise and
+# fall into each chain from that chain's own clock instead.
+set_case_analysis 1 [get_ports scan_en]
 # Shift mode: test_mode high, the reset synchronizers pass their reset input straight through.
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: the tester holds the core reset inactive while the chains shift.
@@ -22,15 +25,3 @@ if {![file exists [file join $dfs_sdc_dir common.sdc]] && [info exists ::env(FLO
     set dfs_sdc_dir [file join $::env(FLOW_ROOT) constraints]
 }
 source [file join $dfs_sdc_dir common.sdc]
-
-# ---- scan_en into chain 7
-# Each chain takes scan_en at its own shift clock, so in this mode scan_en also counts from
-# adc_clk, and a path from one clock's budget to the other clock's registers is not a path:
-# the tester aligns scan_en with the clock of the chain that takes it.
-set dfs_scan_en [dfs_sdc_need ports scan_en]
-set_input_delay {*}$dfs_adc_outside -max $dfs_other_io -add_delay $dfs_scan_en
-set_input_delay {*}$dfs_adc_outside -min 0.0 -add_delay $dfs_scan_en
-# scan_en counted from clk, into adc_clk registers: not a path (see above).
-set_false_path -from [get_clocks clk] -through $dfs_scan_en -to [get_clocks adc_clk]
-# scan_en counted from adc_clk, into clk registers: not a path (see above).
-set_false_path -from [get_clocks adc_clk] -through $dfs_scan_en -to [get_clocks clk]

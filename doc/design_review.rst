@@ -614,10 +614,13 @@ layout. Release 1.2 carries their fixes.
        timed only in ``shift``, about +0.35 ns at 8.695 ns against its 4.3 ns
        budget by estimate, and ``scan_en`` was timed in no mode.
      - serious
-     - ``mbist_en`` is free in ``mbist`` and ``scan_en`` in ``shift``, and
-       the flow's timing stages work in ``mbist``.
+     - ``mbist_en`` is free in ``mbist``, and the flow's timing stages work
+       in ``mbist``. ``scan_en`` stays at 1 in ``shift``: free, it reaches
+       chain 7 from its budget on ``clk`` as a crossing that no bound of at
+       most 8 ns covers with 16 ns of budget, so an own check times it into
+       each chain from that chain's own clock.
      - Run test-mode-trial (+1.47 ns and +16.66 ns before repair); sign-off's
-       timing in every mode on the release layout.
+       timing in every mode and ``check-scan-enable`` on the release layout.
    * - E5
      - The clock-width check judged only nets whose loads were all buffers,
        so the trunk's tap nets and every net into a clock gate went unjudged.

@@ -394,14 +394,15 @@ Test
 Mode             clk       adc_clk   test_mode    scan_en   mbist_en   resets
 ================ ========= ========= ============ ========= ========== ==========
 func             115 MHz   40 MHz    0            0         0          in use
-shift            25 MHz    25 MHz    1            timed                held high
+shift            25 MHz    25 MHz    1            1                    held high
 mbist            115 MHz   40 MHz    0            0         timed      in use
 ================ ========= ========= ============ ========= ========== ==========
 
-A timed input is left free in its mode, so its rise and fall are timed against
-its budget: ``scan_en`` at the shift clock with 16 ns, and ``mbist_en`` at the
-core clock with 4.3 ns. The timing models and the hand-off SDC are those of
-``mbist``, which also times every functional path.
+``mbist_en`` is left free in ``mbist``, so its rise and fall are timed at the
+core clock against its 4.3 ns budget. The timing models and the hand-off SDC
+are those of ``mbist``, which also times every functional path. ``scan_en``'s
+rise and fall are timed by an own check (``check-scan-enable``) into each scan
+chain from that chain's own shift clock, with 16 ns in.
 
 * Every flop is a scan flop, on eight chains from ``scan_in[c]`` to
   ``scan_out[c]``. Chain 7 holds the ``adc_clk`` registers and chains 0 to 6

@@ -33,10 +33,13 @@ adc_rst_n  ADC reset    active low          asynchronous assert, release on adc_
 
 The modes are ``func``, ``shift`` and ``mbist``. In ``func`` the three test
 inputs ``test_mode``, ``scan_en`` and ``mbist_en`` are held at 0. In ``shift``
-both clocks run at 40 ns (25 MHz) from their own ports with ``test_mode`` at 1.
-``scan_en`` is left free there, so its rise and fall into every scan flop and
-clock gate are timed at the shift clock together with the capture paths. Each
-scan chain holds registers of one clock only, so no lockup latches are needed.
+both clocks run at 40 ns (25 MHz) from their own ports with ``test_mode`` and
+``scan_en`` at 1. Each scan chain holds registers of one clock only, so no
+lockup latches are needed. The rise and fall of ``scan_en`` into every scan
+flop and clock gate are timed by an own check, into each chain from that
+chain's own clock with the mode's 16 ns budget. In the mode itself a free
+``scan_en`` would reach chain 7 from the budget on ``clk`` as a crossing, and no
+bound of at most 8 ns covers a 16 ns budget.
 In ``mbist`` both clocks and every port budget are as in ``func``, with
 ``scan_en`` and ``test_mode`` at 0 and ``mbist_en`` free, because ``mbist_en`` rises and falls at the core
 clock and every register it switches must see the change in the same cycle.

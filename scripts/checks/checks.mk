@@ -124,11 +124,12 @@ checks_tree = $(call checks_or,CHECKS_DB=$(CHECKS_FINAL_DB) CHECKS_SPEF=$(CHECKS
 
 .PHONY: check-own check-own-bad check-em check-em-bad check-clock-width check-clock-width-bad \
         check-utilization check-utilization-bad check-clock-slew check-clock-slew-bad \
-        check-clock-tree check-clock-tree-bad
+        check-clock-tree check-clock-tree-bad check-scan-enable check-scan-enable-bad
 
-check-own: check-em check-clock-width check-utilization check-clock-slew check-clock-tree
+check-own: check-em check-clock-width check-utilization check-clock-slew check-clock-tree check-scan-enable
 
-check-own-bad: check-em-bad check-clock-width-bad check-utilization-bad check-clock-slew-bad check-clock-tree-bad
+check-own-bad: check-em-bad check-clock-width-bad check-utilization-bad check-clock-slew-bad check-clock-tree-bad \
+               check-scan-enable-bad
 
 # ELECTROMIGRATION
 $(CHECKS_BUILD)/em/shapes.tsv: $(CHECKS_FINAL_DB) $(CHECKS_DIR)/em_shapes.tcl $(CHECKS_ROOT)/flow/settings.tcl
@@ -357,3 +358,21 @@ prove-gating:
 prove-gating-bad:
 	$(call checks_bad,$(GATING_BUILD)/bad/prove.log,$(GATING_PROVE) --build $(GATING_BUILD)/bad \
 	  --patch $(GATING_BAD_PATCH) hist_bank,$(GATING_BAD_EXPECT))
+
+# SCAN ENABLE IN SHIFT
+# One session a corner: setup at slow, hold at fast, on the flow's final parasitics.
+CHECKS_SCAN_EN_BAD := $(CHECKS_CASES)/scan_enable_bad_budget.tcl
+
+# $(call checks_scan_en,CORNER,PRELOAD)
+checks_scan_en = $(call checks_or,CHECKS_DB=$(CHECKS_FINAL_DB) CHECKS_CORNER=$(1) CHECKS_PRELOAD=$(2) \
+  CHECKS_SPEF=$(CHECKS_DB_DIR)/final_$(1).spef,$(CHECKS_DIR)/scan_enable.tcl)
+
+.PHONY: check-scan-enable check-scan-enable-bad
+
+check-scan-enable: $(CHECKS_FINAL_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call checks_log,$(CHECKS_BUILD)/scan_enable_slow.log,$(call checks_scan_en,slow,))
+	@$(call checks_log,$(CHECKS_BUILD)/scan_enable_fast.log,$(call checks_scan_en,fast,))
+
+check-scan-enable-bad: $(CHECKS_FINAL_DB)
+	$(call checks_bad,$(CHECKS_BUILD)/scan_enable_bad.log,$(call checks_scan_en,slow,$(CHECKS_SCAN_EN_BAD)),^FAIL: scan_en to clk misses max by )
