@@ -375,4 +375,4 @@ check-scan-enable: $(CHECKS_FINAL_DB)
 	@$(call checks_log,$(CHECKS_BUILD)/scan_enable_fast.log,$(call checks_scan_en,fast,))
 
 check-scan-enable-bad: $(CHECKS_FINAL_DB)
-	$(call checks_bad,$(CHECKS_BUILD)/scan_enable_bad.log,$(call checks_scan_en,slow,$(CHECKS_SCAN_EN_BAD)),^FAIL: scan_en to clk misses max by )
+	$(call checks_bad,$(CHECKS_BUILD)/scan_enable_bad.log,$(call checks_scan_en,slow,$(CHECKS_SCAN_EN_BAD)),^FAIL: scan_en to adc_clk misses max by )

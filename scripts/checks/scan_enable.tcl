@@ -26,22 +26,21 @@ proc fail {msg} { lappend ::fails $msg; puts "FAIL: $msg" }
 
 # SCAN ENABLE IN SHIFT
 # Shift mode holds scan_en at 1. Here it is freed and timed into each chain's registers from
-# that chain's own shift clock, with the port budget of the mode (16 ns in), one clock at a
-# time: setup at slow, hold at fast.
+# that chain's own shift clock, with the port budget of the mode (16 ns in): the constraints
+# count it from clk, and it gets the same budget from adc_clk beside that (OpenSTA cannot
+# replace a delay with a reference pin). Setup at slow, hold at fast.
 set scan_en [get_ports scan_en]
 unset_case_analysis $scan_en
+set_input_delay {*}[at_mean_arrival adc_clk] -max $::dfs_other_io -add_delay $scan_en
+set_input_delay {*}[at_mean_arrival adc_clk] -min 0.0 -add_delay $scan_en
 foreach clock {clk adc_clk} {
-    unset_input_delay $scan_en
-    set_input_delay {*}[at_mean_arrival $clock] -max $::dfs_other_io $scan_en
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_en
-    set ends [find_timing_paths -from $scan_en -to [get_clocks $clock] -path_delay $side \
-        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -from [get_clocks $clock] -through $scan_en -to [get_clocks $clock] \
+        -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} { fail "scan_en reaches no $clock register"; continue }
     set worst [lindex $ends 0]
     set slack [expr {[$worst slack] * 1e9}]
-    set pins [llength $ends]
     puts [format "scan_en to %s, %s at %s: %d endpoints, worst slack %.3f ns at %s" $clock \
-        [expr {$side eq "max" ? "setup" : "hold"}] $corner $pins $slack [get_full_name [$worst pin]]]
+        [expr {$side eq "max" ? "setup" : "hold"}] $corner [llength $ends] $slack [get_full_name [$worst pin]]]
     if {$slack < 0.0} { fail [format "scan_en to %s misses %s by %.3f ns" $clock $side [expr {-$slack}]] }
 }
 
