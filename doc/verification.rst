@@ -101,24 +101,24 @@ times with none.
 Results
 -------
 
-Figures are from ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit a76eaad, the RTL of release 1.2 with ``clk`` at 8.0 ns. Release 1.1's
-figures, from its own RTL, were the same but for the runs (11, about 30 s).
+Figures are from the sign-off run of release 1.2 on run fourteenth-pass's
+layout.
 
 ========================== ===================================
 Figure                     Value
 ========================== ===================================
-bench runs                 12 of 12 pass, 29.1 s simulated together
+bench runs                 12 of 12 pass, 53 s of the command's time
 dropped samples            0
 longest pulse update       43 cycles (limit 96)
 coverage                   lines 99.0%, branches 97.1% (limit 90%)
-mutants, all modules       30 of 30 caught
-mutants, control logic     20 of 20 caught
+mutants, all modules       30 of 30 caught, 1 more proved equivalent
+mutants, control logic     20 of 20 caught, 1 more proved equivalent
+extra bench runs           11, all pass (coverage and mutants)
 ========================== ===================================
 
 The command set two mutants aside by rule in that run, as changing only scan
 mode or a RAM's idle pins: 10, the lost reset of ``u_floor.delta_valid_q``, and
-11. In one clean build of release 1.1 on a slower machine mutant 10 was counted
+11. It proved mutant 99 equivalent. In one clean build of release 1.1 on a slower machine mutant 10 was counted
 as a survivor instead. No test at the ports can catch it. When a reset comes
 while ``delta_valid_q`` is 1, the mutant keeps it at 1 and a stale step runs
 after the release, but every other register of that step is reset, so it only
@@ -145,8 +145,9 @@ in every cycle from a common reset, and passed by k-induction at depth 3 in
 about one minute, both with ``scan_en`` held low and with it free. The same
 check fails on the outputs after 24 steps when the default sets bit 3 instead,
 since entry 3 is then overwritten in step 2 before step 3 reads it. The
-sign-off command's own proof of the mutant did not finish in its minute, so it
-counts the mutant as a survivor.
+sign-off command's own proof of the mutant did not finish in its minute in the
+first mutant run of these fixes, which counted it a survivor, and finished in
+the release run, which counts it equivalent.
 
 The mutant that holds the log's MBIST hold-off term at its functional value
 survived earlier runs. A record does reach that gate during MBIST, in the first
@@ -228,8 +229,7 @@ views back. ``make checks-bad``, ``make check-own-bad``, ``make handoff-lef-bad`
 and ``make handoff-check-bad`` show each of them failing on a bad input from
 ``tests/cases``. ``make signoff`` runs all of them after the command, and the
 gating proofs (``make prove-gating`` with its bad case). Results are from run
-tenth-pass, the layout of release 1.1, but for the clock-tree check, which
-came with release 1.2.
+fourteenth-pass, the layout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,8 @@ came with release 1.2.
    * - ``check-scan``
      - shifts a pattern through all eight chains with ``test_mode`` and
        ``scan_en`` high
-     - pass, chains of 1,007 (0 to 5), 1,008 and 218 shift exactly; swapped scan
-       inputs are caught
+     - pass, chains of 1,070 (0, 1, 3, 5), 1,071 (2, 4, 6) and 218 shift
+       exactly; swapped scan inputs are caught
    * - ``check-mbist``
      - runs MBIST and reads ``MBIST_STATUS``
      - pass, done after 18,438 cycles with no fail; a stuck bit in bank 5 or
@@ -255,34 +255,44 @@ came with release 1.2.
        1.25 times the current, against 70% of half the LEF DC limit; the worst
        strap of each grid layer, rail, via array of each cut layer and net, with
        its position and whether it lies in the dense band at the inner corner
-     - pass, worst 0.544 of the limit on a VDD Metal1 rail at (628.86, 457.38),
-       outside the dense band; an over-limit rail and an unreadable line are
-       caught
+     - pass, worst 0.421 of the limit on a VDD Metal1 rail at (1977.80,
+       797.58), inside the dense band; an over-limit rail and an unreadable line
+       are caught
    * - ``check-clock-width``
-     - every clock net whose loads are all clock buffers carries the rule and
-       is routed at twice the layer width or more, except within 2.5 um of its
+     - every clock net whose loads are all clock buffers or clock gates (the
+       tree stage's own choice) carries the rule and is routed at twice the
+       layer width or more, except within 2.5 um of its
        pins, where the router tapers it; a segment that the taper regions of
        two pins cover together counts as taper
-     - pass, 965 nets, tapers at most 2.04 um from a pin; a narrowed trunk
-       segment is caught
+     - pass, 902 nets, 97 of them into clock gates, tapers at most 2.04 um
+       from a pin; a narrowed trunk segment and a narrowed net into a gate are
+       caught
    * - ``check-utilization``
      - (standard cells + macros) / L core on the routed layout, held to 53%
        within 0.5 points
-     - pass, 52.98%; extra and missing cells are caught
+     - pass, 53.03%; extra and missing cells are caught
    * - ``check-clock-slew``
      - slew at every clock-tree pin against the SDC's clock-path limit at the
        slow, typical and fast corners, one session for each mode and corner
-     - pass, worst 0.168 ns at slow, 0.141 ns at typical and 0.122 ns at fast,
-       each on ``clock_split_buffer_619/A`` in all three modes; a slow subtree
-       root is caught at every corner
+     - pass, worst 0.140 ns at slow and 0.093 ns at typical on
+       ``clock_drive_buffer_215/A``, 0.071 ns at fast on
+       ``clock_trunk_buffer_19/A``, in all three modes; a slow subtree root is
+       caught at every corner
    * - ``check-clock-tree``
      - at slow on the final database: mean ``clk`` register insertion at most
        2.5 ns and register spread at most 0.5 ns, no more than two balancing
        buffers (``delaybuf_*``, ``gate_delay_buffer_*``) in series on any clock
        path, and no clock net split by the ECO (``eco_clock_sibling_*``)
-     - fails on release 1.1 on all four: insertion 3.117 ns, spread 0.922 ns,
-       twelve balancing buffers in series, seven ECO siblings; renamed
-       buffers that make a chain and a sibling are caught
+     - pass, insertion 2.059 ns, spread 0.302 ns, no balancing buffer, no ECO
+       sibling; it fails on release 1.1 on all four (3.117 ns, 0.922 ns,
+       twelve in series, seven siblings); renamed buffers that make a chain
+       and a sibling are caught
+   * - ``check-scan-enable``
+     - frees ``scan_en``, which ``shift`` holds at 1, and times its rise and
+       fall into each chain from that chain's own shift clock with 16 ns in,
+       setup at slow and hold at fast on the final parasitics
+     - pass, 7,805 ``clk`` and 218 ``adc_clk`` endpoints, setup +17.471 and
+       +18.833 ns, hold +0.538 and +0.582 ns; a 39 ns budget is caught
    * - ``handoff-lef``
      - the abstract's outline, OVERLAP and obstructions on the L, the free notch,
        pins on their faces and layers, five TopMetal2 taps a rail
