@@ -7,61 +7,77 @@ the chip needs to place, connect, time and test it. Ports, registers and their
 function are in the interface specification (*DFS pulse detector interface*),
 and limits in the specification (*DFS radar pulse detector*).
 
-The notes describe release 1.1. Its layout is run tenth-pass, built by
-``make signoff`` from a clean checkout of commit 9b496e0. Layout figures are
-taken from the final layout by ``make report-integration``, one report for each
-corner, and each table below names the run it comes from. The slack, power and
-IR drop are the sign-off command's, the macro clock lead comes from that run's
-final summary, and the scan, BIST, four-state and EM results from the checks
-that ``make signoff`` runs on its final netlist and grid.
+The notes describe release 1.2. Release 1.2's layout is run fourteenth-pass,
+built by ``make signoff`` from a clean clone of commit 0467535. The stages up
+to the extraction ran from that commit, and the ECO stage and every later stage
+from commit cc7a3d5 in the same build folder, with the earlier stages kept
+since their inputs were unchanged. The sign-off command, the own checks and the
+hand-off views ran on that build folder from the release commit. Layout figures
+are taken from the final layout by ``make report-integration``, one report for
+each corner, and each table below names the run it comes from. The slack, power
+and IR drop are the sign-off command's, the macro clock lead comes from that
+run's final summary, and the scan, BIST, four-state and EM results from the own
+checks on its final netlist and grid.
 
-Release 1.1 is signed off on that layout: ``signoff run --record`` and
-``signoff run --release`` both gave SIGNOFF PASS, and every own check passed
-(record of run tenth-pass).
-
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 keeps the function, the ports and the port budgets of release 1.0.
-Its smaller clock buffers and added clock gates (specification, Power recovery
-changes) leave 1,118,750 um2 of standard cells in run tenth-pass, against
-1,188,697 um2 in run seventh-pass, so the L is drawn smaller to stay at 53%
-utilization (specification, Floorplan). The notch shrinks with it, and every
-pin and tap moves with the edges of its face.
+Release 1.2 keeps the ports, the register map and the port budgets of release
+1.1. Each noise floor keeps 19 fraction bits, the decisions read the sums of the
+floors cut to integers once, and a pulse at or above a lowered ``MAX_WIDTH`` is
+discarded (specification, Release 1.2 fixes). The block also carries the RTL
+changes of the speed grade and still runs at 115 MHz (specification, Speed grade
+changes). With the wider floors, run fourteenth-pass holds 1,173,873 um2 of
+standard cells against 1,118,750 um2 in run tenth-pass, so the L returns to
+release 1.0's outline of 245 row pairs to stay at 53% utilization
+(specification, Floorplan). The notch grows back with it, and every pin and tap
+moves with the edges of its face.
+
+The ``clk`` tree is now built by the flow's own tree stage (specification,
+Clock tree), and its mean insertion delay is about a third shorter. The timing
+models and the hand-off SDC are written in mode ``mbist`` in place of ``func``,
+so the models carry the arcs of ``mbist_en``.
 
 =============================== ======================== ========================
-Figure                          Release 1.0              Release 1.1
-                                (run seventh-pass)       (run tenth-pass)
+Figure                          Release 1.1              Release 1.2
+                                (run tenth-pass)         (run fourteenth-pass)
 =============================== ======================== ========================
-die bounding box                3033.60 x 1927.80 um     2997.12 x 1905.12 um
-die L                           4,475,916 um2            4,371,104 um2
-inner corner of the die         1551.84, 1001.70 um      1533.60, 990.36 um
-notch                           1481.76 x 926.10 um      1463.52 x 914.76 um
-power at the workload           71.7 mW (clock 27.8)     47.6 mW (clock 13.1)
-mean ``clk`` insertion, slow    2.285 ns                 3.019 ns
-mean ``clk`` insertion, fast    1.031 ns                 1.316 ns
+die bounding box                2997.12 x 1905.12 um     3033.60 x 1927.80 um
+die L                           4,371,104 um2            4,475,916 um2
+inner corner of the die         1533.60, 990.36 um       1551.84, 1001.70 um
+notch                           1463.52 x 914.76 um      1481.76 x 926.10 um
+power at the workload           47.6 mW (clock 13.1)     46.3 mW (clock 10.4)
+mean ``clk`` insertion, slow    3.019 ns                 1.963 ns
+mean ``clk`` insertion, fast    1.316 ns                 0.859 ns
 =============================== ======================== ========================
+
+The power is the sign-off command's at the peak workload with ``clk`` at
+115 MHz, in both releases.
 
 No pin changed its face, layer, direction or shape, and no port was added or
-removed. The moves below compare the hand-off abstracts of the two releases,
-pin centre against pin centre (131 signal ports and 10 taps, no mismatch). The
-move is along the face, so it is in y on the west faces and in x on the south
-face. A bus gives bit 0 and then its highest bit, and the bits between move in
-proportion. The pitch falls from 25.62 to 25.20 um on the sample bus, from
-5.28 to 4.80 um on the register port and from 46.20 to 45.36 um on the test
-pins.
+removed. The abstract of release 1.1 was not kept, so one was rebuilt from the
+pin and tap tables of release 1.1's notes, with the bits of each port at its
+pitch, and compared with the hand-off abstract of run fourteenth-pass by
+``make report-pin-moves``, pin centre against pin centre (131 signal ports and
+10 taps, no mismatch). Every pin and tap of release 1.2 is exactly where it was
+in release 1.0, so each move below is the move from release 1.0 to 1.1
+reversed. The move is along the face, so it is in y on the west faces and in x
+on the south face. A bus gives bit 0 and then its highest bit, and the bits
+between move in proportion. The pitch rises from 25.20 to 25.62 um on the
+sample bus, from 4.80 to 5.28 um on the register port and from 45.36 to
+46.20 um on the test pins.
 
-Sample bus, on the west face of the notch. The face moves west from
-x = 1551.84 to x = 1533.60 um, so every pin also moves by -18.24 um in x:
+Sample bus, on the west face of the notch. The face moves east from
+x = 1533.60 to x = 1551.84 um, so every pin also moves by +18.24 um in x:
 
 ============= ==== ======================= ======================= ==================
 Port          Pins Old y (um)              New y (um)              Move (um)
 ============= ==== ======================= ======================= ==================
-adc_clk       1    1131.90                 1120.14                 -11.76
-adc_i[11:0]   12   1157.52 to 1439.34      1145.34 to 1422.54      -12.18 to -16.80
-adc_q[11:0]   12   1464.96 to 1746.78      1447.74 to 1724.94      -17.22 to -21.84
-adc_rst_n     1    1772.40                 1750.14                 -22.26
-adc_valid     1    1798.02                 1775.34                 -22.68
+adc_clk       1    1120.14                 1131.90                 +11.76
+adc_i[11:0]   12   1145.34 to 1422.54      1157.52 to 1439.34      +12.18 to +16.80
+adc_q[11:0]   12   1447.74 to 1724.94      1464.96 to 1746.78      +17.22 to +21.84
+adc_rst_n     1    1750.14                 1772.40                 +22.26
+adc_valid     1    1775.34                 1798.02                 +22.68
 ============= ==== ======================= ======================= ==================
 
 Register port, on the south face (y = 0):
@@ -69,16 +85,16 @@ Register port, on the south face (y = 0):
 =============== ==== ======================= ======================= ==================
 Port            Pins Old x (um)              New x (um)              Move (um)
 =============== ==== ======================= ======================= ==================
-clk             1    777.12                  778.56                  +1.44
-irq             1    782.40                  783.36                  +0.96
-reg_ack         1    787.68                  788.16                  +0.48
-reg_addr[11:0]  12   792.96 to 851.04        792.96 to 845.76        0.00 to -5.28
-reg_rdata[31:0] 32   856.32 to 1020.00       850.56 to 999.36        -5.76 to -20.64
-reg_req         1    1025.28                 1004.16                 -21.12
-reg_wdata[31:0] 32   1030.56 to 1194.24      1008.96 to 1157.76      -21.60 to -36.48
-reg_write       1    1199.52                 1162.56                 -36.96
-rst_n           1    1204.80                 1167.36                 -37.44
-tx_active       1    1210.08                 1172.16                 -37.92
+clk             1    778.56                  777.12                  -1.44
+irq             1    783.36                  782.40                  -0.96
+reg_ack         1    788.16                  787.68                  -0.48
+reg_addr[11:0]  12   792.96 to 845.76        792.96 to 851.04        0.00 to +5.28
+reg_rdata[31:0] 32   850.56 to 999.36        856.32 to 1020.00       +5.76 to +20.64
+reg_req         1    1004.16                 1025.28                 +21.12
+reg_wdata[31:0] 32   1008.96 to 1157.76      1030.56 to 1194.24      +21.60 to +36.48
+reg_write       1    1162.56                 1199.52                 +36.96
+rst_n           1    1167.36                 1204.80                 +37.44
+tx_active       1    1172.16                 1210.08                 +37.92
 =============== ==== ======================= ======================= ==================
 
 Test, on the west face (x = 0):
@@ -86,13 +102,13 @@ Test, on the west face (x = 0):
 ============= ==== ======================= ======================= ==================
 Port          Pins Old y (um)              New y (um)              Move (um)
 ============= ==== ======================= ======================= ==================
-mbist_done    1    816.06                  813.12                  -2.94
-mbist_en      1    862.26                  858.48                  -3.78
-mbist_fail    1    908.46                  903.84                  -4.62
-scan_en       1    954.66                  949.20                  -5.46
-scan_in[7:0]  8    1000.86 to 1324.26      994.56 to 1312.08       -6.30 to -12.18
-scan_out[7:0] 8    1370.46 to 1693.86      1357.44 to 1674.96      -13.02 to -18.90
-test_mode     1    1740.06                 1720.32                 -19.74
+mbist_done    1    813.12                  816.06                  +2.94
+mbist_en      1    858.48                  862.26                  +3.78
+mbist_fail    1    903.84                  908.46                  +4.62
+scan_en       1    949.20                  954.66                  +5.46
+scan_in[7:0]  8    994.56 to 1312.08       1000.86 to 1324.26      +6.30 to +12.18
+scan_out[7:0] 8    1357.44 to 1674.96      1370.46 to 1693.86      +13.02 to +18.90
+test_mode     1    1720.32                 1740.06                 +19.74
 ============= ==== ======================= ======================= ==================
 
 Supply taps keep their size of 20.00 x 5.54 um. The centres are 2.77 um in from
@@ -101,16 +117,16 @@ the edge on both releases:
 ==== ===== === ================= ================= =========
 Net  Face  Tap Old centre (um)   New centre (um)   Move (um)
 ==== ===== === ================= ================= =========
-VDD  west  1   y = 417.80        y = 413.80        -4.00
-VDD  west  2   y = 862.80        y = 852.80        -10.00
-VDD  west  3   y = 1529.80       y = 1511.80       -18.00
-VDD  south 1   x = 1230.04       x = 1216.04       -14.00
-VDD  south 2   x = 2416.04       x = 2387.04       -29.00
-VSS  west  1   y = 458.80        y = 454.80        -4.00
-VSS  west  2   y = 903.80        y = 893.80        -10.00
-VSS  west  3   y = 1570.80       y = 1552.80       -18.00
-VSS  south 1   x = 1271.04       x = 1257.04       -14.00
-VSS  south 2   x = 2457.04       x = 2428.04       -29.00
+VDD  west  1   y = 413.80        y = 417.80        +4.00
+VDD  west  2   y = 852.80        y = 862.80        +10.00
+VDD  west  3   y = 1511.80       y = 1529.80       +18.00
+VDD  south 1   x = 1216.04       x = 1230.04       +14.00
+VDD  south 2   x = 2387.04       x = 2416.04       +29.00
+VSS  west  1   y = 454.80        y = 458.80        +4.00
+VSS  west  2   y = 893.80        y = 903.80        +10.00
+VSS  west  3   y = 1552.80       y = 1570.80       +18.00
+VSS  south 1   x = 1257.04       x = 1271.04       +14.00
+VSS  south 2   x = 2428.04       x = 2457.04       +29.00
 ==== ===== === ================= ================= =========
 
 By face:
@@ -118,51 +134,44 @@ By face:
 ============ ==== ==== ========================= ==============
 Face         Pins Taps Move along the face (um)  Move across
 ============ ==== ==== ========================= ==============
-west         21   6    -19.74 to -2.94           none
-south        83   4    -37.92 to +1.44           none
-notch west   27   0    -22.68 to -11.76          -18.24 in x
+west         21   6    +2.94 to +19.74           none
+south        83   4    -1.44 to +37.92           none
+notch west   27   0    +11.76 to +22.68          +18.24 in x
 ============ ==== ==== ========================= ==============
-
-The fast SPEF and the fast timing model of release 1.0 were written from a
-second extraction that held 0.88 / 1.12 of the extracted capacitance instead of
-0.88 (585.8 pF where sign-off used 656.1 pF), and so were its fast insertion
-delays. Release 1.1 scales one extraction to each corner. Its hand-off SPEFs
-hold 869.2 pF at slow and 682.9 pF at fast, exactly the wire capacitance that
-sign-off reads.
 
 Outline
 -------
 
 The core is a box of width W and height H with W = 1.6 H, less its northeast
-quadrant, which is the notch for the ADC. H is 1829.52 um (242 row pairs) and W
-is 2927.04 um on the site grid, so that the L holds the cells and macros at 53%
+quadrant, which is the notch for the ADC. H is 1852.20 um (245 row pairs) and W
+is 2963.52 um on the site grid, so that the L holds the cells and macros at 53%
 utilization (specification, Floorplan). The die is the same L grown by 37.80 um
 (ten rows) on the north and south faces and 35.04 um (73 sites) on the east and
 west faces, the notch faces included. The margin holds the power ring. The die
 is the six-corner polygon, and its notch is the size of the core's.
 
-Run tenth-pass:
+Run fourteenth-pass:
 
 ======================== ======================= =======================
 Corner                   Die (um)                Core (um)
 ======================== ======================= =======================
 southwest                0.00, 0.00              35.04, 37.80
-southeast                2997.12, 0.00           2962.08, 37.80
-east, below the notch    2997.12, 990.36         2962.08, 952.56
-inner corner             1533.60, 990.36         1498.56, 952.56
-north, beside the notch  1533.60, 1905.12        1498.56, 1867.32
-northwest                0.00, 1905.12           35.04, 1867.32
+southeast                3033.60, 0.00           2998.56, 37.80
+east, below the notch    3033.60, 1001.70        2998.56, 963.90
+inner corner             1551.84, 1001.70        1516.80, 963.90
+north, beside the notch  1551.84, 1927.80        1516.80, 1890.00
+northwest                0.00, 1927.80           35.04, 1890.00
 ======================== ======================= =======================
 
 ========================= =======================================
-Figure                    Run tenth-pass
+Figure                    Run fourteenth-pass
 ========================= =======================================
-die bounding box          2997.12 x 1905.12 um (5,709,873 um2)
-die L                     4,371,104 um2
-core box                  2927.04 x 1829.52 um
-core L                    4,016,309 um2
-notch                     1533.60, 990.36 to 2997.12, 1905.12
-                          (1463.52 x 914.76 um)
+die bounding box          3033.60 x 1927.80 um (5,848,174 um2)
+die L                     4,475,916 um2
+core box                  2963.52 x 1852.20 um
+core L                    4,116,774 um2
+notch                     1551.84, 1001.70 to 3033.60, 1927.80
+                          (1481.76 x 926.10 um)
 utilization               53.0% (cells and macros over the core L)
 ========================= =======================================
 
@@ -175,9 +184,9 @@ orientation moves the notch and the pins with it.
 Keep-outs and layers
 --------------------
 
-Nothing of the block is drawn in the notch on any layer. In run tenth-pass the
-database holds no wire, grid shape or instance there. The ADC and the chip's own
-routing can use the notch freely.
+Nothing of the block is drawn in the notch on any layer. In run fourteenth-pass
+the database holds no wire, grid shape or instance there. The ADC and the chip's
+own routing can use the notch freely.
 
 Over the L the block uses every routing layer, and the abstract obstructs all
 of them.
@@ -195,12 +204,12 @@ TopMetal2    grid ring, straps and supply taps              obstructed over L
 ============ ============================================== ===================
 
 Each layer's obstruction is the L as two rectangles, the full-width south part
-up to y = 990.36 um and the west part above it up to x = 1533.60 um (run
-tenth-pass). The OVERLAP layer carries the same two rectangles, so a tool that
-reads the abstract sees the notch free. TopMetal1 and TopMetal2 hold only the
-ring and straps, so a chip route over the block on them is possible, but it must
-be checked against the GDS, since the abstract does not show where the straps
-run.
+up to y = 1001.70 um and the west part above it up to x = 1551.84 um (run
+fourteenth-pass). The OVERLAP layer carries the same two rectangles, so a tool
+that reads the abstract sees the notch free. TopMetal1 and TopMetal2 hold only
+the ring and straps, so a chip route over the block on them is possible, but it
+must be checked against the GDS, since the abstract does not show where the
+straps run.
 
 Pins
 ----
@@ -210,54 +219,54 @@ on Metal3 on vertical faces and on Metal2 on the south face. The tables give
 the span of each port along its face (y on the vertical faces, x on the south
 face). Exact shapes are in the LEF abstract.
 
-Sample bus, run tenth-pass. 27 pins on the west face of the notch
-(x = 1533.60 um), Metal3, pitch 25.20 um:
+Sample bus, run fourteenth-pass. 27 pins on the west face of the notch
+(x = 1551.84 um), Metal3, pitch 25.62 um:
 
 ============ ==== ==== =========== ===========
 Port         Pins Dir  From (um)   To (um)
 ============ ==== ==== =========== ===========
-adc_clk      1    in   1120.14     1120.14
-adc_i        12   in   1145.34     1422.54
-adc_q        12   in   1447.74     1724.94
-adc_rst_n    1    in   1750.14     1750.14
-adc_valid    1    in   1775.34     1775.34
+adc_clk      1    in   1131.90     1131.90
+adc_i        12   in   1157.52     1439.34
+adc_q        12   in   1464.96     1746.78
+adc_rst_n    1    in   1772.40     1772.40
+adc_valid    1    in   1798.02     1798.02
 ============ ==== ==== =========== ===========
 
-Register port, run tenth-pass. 83 pins on the south face (y = 0), Metal2,
-pitch 4.80 um:
-
-============ ==== ==== =========== ===========
-Port         Pins Dir  From (um)   To (um)
-============ ==== ==== =========== ===========
-clk          1    in   778.56      778.56
-irq          1    out  783.36      783.36
-reg_ack      1    out  788.16      788.16
-reg_addr     12   in   792.96      845.76
-reg_rdata    32   out  850.56      999.36
-reg_req      1    in   1004.16     1004.16
-reg_wdata    32   in   1008.96     1157.76
-reg_write    1    in   1162.56     1162.56
-rst_n        1    in   1167.36     1167.36
-tx_active    1    in   1172.16     1172.16
-============ ==== ==== =========== ===========
-
-Test, run tenth-pass. 21 pins on the west face (x = 0), Metal3, pitch
-45.36 um:
+Register port, run fourteenth-pass. 83 pins on the south face (y = 0), Metal2,
+pitch 5.28 um:
 
 ============ ==== ==== =========== ===========
 Port         Pins Dir  From (um)   To (um)
 ============ ==== ==== =========== ===========
-mbist_done   1    out  813.12      813.12
-mbist_en     1    in   858.48      858.48
-mbist_fail   1    out  903.84      903.84
-scan_en      1    in   949.20      949.20
-scan_in      8    in   994.56      1312.08
-scan_out     8    out  1357.44     1674.96
-test_mode    1    in   1720.32     1720.32
+clk          1    in   777.12      777.12
+irq          1    out  782.40      782.40
+reg_ack      1    out  787.68      787.68
+reg_addr     12   in   792.96      851.04
+reg_rdata    32   out  856.32      1020.00
+reg_req      1    in   1025.28     1025.28
+reg_wdata    32   in   1030.56     1194.24
+reg_write    1    in   1199.52     1199.52
+rst_n        1    in   1204.80     1204.80
+tx_active    1    in   1210.08     1210.08
+============ ==== ==== =========== ===========
+
+Test, run fourteenth-pass. 21 pins on the west face (x = 0), Metal3, pitch
+46.20 um:
+
+============ ==== ==== =========== ===========
+Port         Pins Dir  From (um)   To (um)
+============ ==== ==== =========== ===========
+mbist_done   1    out  816.06      816.06
+mbist_en     1    in   862.26      862.26
+mbist_fail   1    out  908.46      908.46
+scan_en      1    in   954.66      954.66
+scan_in      8    in   1000.86     1324.26
+scan_out     8    out  1370.46     1693.86
+test_mode    1    in   1740.06     1740.06
 ============ ==== ==== =========== ===========
 
 Bits run in index order from the lower coordinate, so ``adc_i[0]`` is at
-y = 1145.34 um and ``reg_wdata[31]`` at x = 1157.76 um.
+y = 1157.52 um and ``reg_wdata[31]`` at x = 1194.24 um.
 
 Supply taps
 -----------
@@ -265,68 +274,71 @@ Supply taps
 Supply enters at five TopMetal2 taps per rail, three on the west face and two
 on the south face, none on the notch (specification, Supply grid). Each tap is
 a pin of 20.00 x 5.54 um on the die edge. The currents are those of the
-sign-off IR run, a static analysis at the power of the peak workload (47.6 mW
-at 1.2 V, so 39.67 mA per rail). A tap's current is the sum of the currents
+sign-off IR run, a static analysis at the power of the peak workload (46.3 mW
+at 1.2 V, so 38.58 mA per rail). A tap's current is the sum of the currents
 leaving its pin shape into the grid. The taps of each rail add up to the rail's
-total within 0.02%. No transient analysis was run, so the peak current of a tap
+total within 0.07%. No transient analysis was run, so the peak current of a tap
 within a cycle is not known.
 
-Run tenth-pass:
+Run fourteenth-pass:
 
 ==== ===== ================================= ============ =======
 Net  Face  Pin box (um)                      Current (mA) Share
 ==== ===== ================================= ============ =======
-VDD  south 2377.04, 0.00 to 2397.04, 5.54    8.68         21.9%
-VDD  south 1206.04, 0.00 to 1226.04, 5.54    6.87         17.3%
-VDD  west  0.00, 1501.80 to 5.54, 1521.80    9.18         23.1%
-VDD  west  0.00, 842.80 to 5.54, 862.80      8.15         20.5%
-VDD  west  0.00, 403.80 to 5.54, 423.80      6.80         17.1%
-VSS  south 2418.04, 0.00 to 2438.04, 5.54    8.58         21.6%
-VSS  south 1247.04, 0.00 to 1267.04, 5.54    7.50         18.9%
-VSS  west  0.00, 1542.80 to 5.54, 1562.80    8.74         22.0%
-VSS  west  0.00, 883.80 to 5.54, 903.80      7.95         20.0%
-VSS  west  0.00, 444.80 to 5.54, 464.80      6.90         17.4%
+VDD  south 2406.04, 0.00 to 2426.04, 5.54    8.35         21.7%
+VDD  south 1220.04, 0.00 to 1240.04, 5.54    6.56         17.0%
+VDD  west  0.00, 1519.80 to 5.54, 1539.80    9.36         24.3%
+VDD  west  0.00, 852.80 to 5.54, 872.80      7.80         20.2%
+VDD  west  0.00, 407.80 to 5.54, 427.80      6.49         16.8%
+VSS  south 2447.04, 0.00 to 2467.04, 5.54    8.43         21.9%
+VSS  south 1261.04, 0.00 to 1281.04, 5.54    6.89         17.9%
+VSS  west  0.00, 1560.80 to 5.54, 1580.80    9.00         23.3%
+VSS  west  0.00, 893.80 to 5.54, 913.80      7.59         19.7%
+VSS  west  0.00, 448.80 to 5.54, 468.80      6.65         17.3%
 ==== ===== ================================= ============ =======
 
-In run tenth-pass the static drop was 3.30 mV (0.275%) on VDD and 3.67 mV
-(0.306%) on VSS, against the 1.6% of the specification (Budgets), with the taps
+In run fourteenth-pass the static drop was 3.25 mV (0.271%) on VDD and 3.09 mV
+(0.258%) on VSS, against the 1.6% of the specification (Budgets), with the taps
 held at the ideal supply. The chip's own drop up to the taps adds to it.
 Electromigration was checked on the same currents scaled by 1.25. The worst
-segment is a VDD Metal1 rail at 0.544 of its limit, at (628.86, 457.38) um. No
-tap trunk is above 0.103 of its limit and no tap via array above 0.155.
+segment is a VDD Metal1 rail at 0.421 of its limit, at (1977.80, 797.58) um. No
+tap trunk is above 0.104 of its limit and no tap via array above 0.150.
 
 Clock insertion delay
 ---------------------
 
 ``clk`` enters at the south face and ``adc_clk`` at the west face of the notch,
-and the two are asynchronous. The ``clk`` tree runs north from its pin to the
-inner corner and splits there (specification, Clock tree). The delays below run
-from the clock pin to the register clock pins in mode ``func``, with the port
-undriven as in the timing models, at the middle of the early and late arrival
-with the 5% derates. Clock gates and macros are left out. Every net of both
-trees is timed with its extracted parasitics (3,023 nets of ``clk`` and 46 of
-``adc_clk``).
+and the two are asynchronous. The ``clk`` tree is built by the flow's own tree
+stage (specification, Clock tree). Every ``clk`` register sits 13 stages from
+the pin, behind a root near the pin, an H-tree in each of the three quadrants
+of the L and a clock gate or a head buffer of about the gate's delay
+(implementation notes, Stages). The delays below run from the clock pin to the
+register clock pins in mode ``mbist``, whose clocks are those of ``func``, with
+the port undriven as in the timing models, at the middle of the early and late
+arrival with the 5% derates. Clock gates and macros are left out. Every net of
+both trees is timed with its extracted parasitics (2,568 nets of ``clk`` and 50
+of ``adc_clk``).
 
-Run tenth-pass, in ns:
+Run fourteenth-pass, in ns:
 
 ======== ====== ========= ====== ====== ====== ======
 Clock    Corner Registers Min    Mean   Max    Spread
 ======== ====== ========= ====== ====== ====== ======
-clk      slow   7,050     2.484  3.019  3.405  0.922
-adc_clk  slow   218       0.431  0.484  0.557  0.126
-clk      fast   7,050     1.109  1.316  1.471  0.362
-adc_clk  fast   218       0.197  0.214  0.250  0.053
+clk      slow   7,493     1.801  1.963  2.103  0.302
+adc_clk  slow   218       0.430  0.503  0.615  0.185
+clk      fast   7,493     0.781  0.859  0.922  0.141
+adc_clk  fast   218       0.190  0.228  0.277  0.087
 ======== ====== ========= ====== ====== ====== ======
 
 With the clock ports driven by ``sg13g2_buf_2`` as in the constraints, the
-sign-off command reads mean arrivals of 3.117 ns (``clk``) and 0.574 ns
-(``adc_clk``) at slow, and 1.351 and 0.248 ns at fast. The port registers of
-``clk`` (97 in mode ``func``) lie within 0.318 ns of its mean at slow, and
-those of ``adc_clk`` (209) within 0.073 ns.
+sign-off command reads mean arrivals of 2.059 ns (``clk``) and 0.595 ns
+(``adc_clk``) at slow, and 0.894 and 0.262 ns at fast. The port registers of
+``clk`` (134 in mode ``func``, 168 in ``mbist``) lie within 0.133 ns of its
+mean at slow, and those of ``adc_clk`` (209) within 0.112 ns.
 
-The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.66
-to 0.86 ns at the slow corner and 0.28 to 0.37 ns at the fast one (final
-summary of run tenth-pass).
+The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.56
+to 0.74 ns at the slow corner and 0.25 to 0.32 ns at the fast one (final
+summary of run fourteenth-pass).
 
 Port budgets
 ------------
@@ -353,7 +365,12 @@ mbist_done, mbist_fail, scan_out[0..6]        clk                4.3
 scan_in[7], scan_out[7]                       adc_clk  4.3       4.3
 ============================================= ======== ========= ==========
 
-* In ``shift`` every port has 16 ns in and out.
+* ``mbist_en`` is left free in mode ``mbist``, so its rise and fall are timed
+  against ``clk`` with its 4.3 ns. The timing models hold ``test_mode`` and
+  ``scan_en`` at 0.
+* In ``shift`` every port has 16 ns in and out. The rise and fall of
+  ``scan_en`` are timed with its 16 ns into each scan chain from that chain's
+  own shift clock, by an own check (``check-scan-enable``).
 * ``rst_n`` and ``adc_rst_n`` take no budget. They assert asynchronously and
   are released through the reset synchronizers, and every path from them is
   bounded by 8.0 ns from the pin without clock latency. Neither has a removal
@@ -362,12 +379,25 @@ scan_in[7], scan_out[7]                       adc_clk  4.3       4.3
 * Clock uncertainty is 0.26 ns for setup and 0.05 ns for hold, and the derates
   are 5% early and late on cells and nets.
 
-In run tenth-pass the block meets these budgets in mode ``func`` with a worst
-setup slack of +0.0973 ns at the slow corner and a worst hold slack of
-+0.0746 ns at the fast corner, as the sign-off command times it. The flow's own
-final report now agrees. It reads +0.097 ns and +0.075 ns at the same two
-endpoints, to the picosecond it prints, where release 1.0 showed a gap of 13 ps
-in hold.
+In run fourteenth-pass the block meets these budgets in modes ``func`` and
+``mbist``, as the sign-off command times it. The worst setup slack is
++0.1701 ns at the slow corner and the worst hold slack +0.0930 ns at the fast
+corner, both on internal paths, and the outputs keep at least +2.125 ns of
+setup (``mbist_done``, slow) and +0.113 ns of hold (``reg_rdata[4]``, fast).
+The flow's own final report reads +0.170 ns and +0.093 ns at the same two
+endpoints.
+
+Sample bus
+----------
+
+A frame whose samples arrive with a pause of ``adc_valid`` is processed like
+any other, and its earlier samples reach the decision later by the length of
+the pause (specification, Decision timing and the transmit mask). A pause of
+more than about 24 ``clk`` cycles within one guard time (``GUARD`` cycles)
+after ``tx_active`` falls, however, lets samples of the radio's own
+transmission reach decisions after the guard has ended. The ADC side should not
+pause ``adc_valid`` in that window. Where it must, software raises ``GUARD`` by
+the longest pause.
 
 Resets
 ------
@@ -399,25 +429,24 @@ mbist            115 MHz   40 MHz    0            0         timed      in use
 ================ ========= ========= ============ ========= ========== ==========
 
 ``mbist_en`` is left free in ``mbist``, so its rise and fall are timed at the
-core clock against its 4.3 ns budget. The timing models and the hand-off SDC
-are those of ``mbist``, which also times every functional path. ``scan_en``'s
-rise and fall are timed by an own check (``check-scan-enable``) into each scan
-chain from that chain's own shift clock, with 16 ns in.
+core clock against its budget. The timing models and the hand-off SDC are those
+of ``mbist``, which also times every functional path. ``scan_en``'s rise and
+fall are timed by an own check (``check-scan-enable``) into each scan chain from
+that chain's own shift clock (Port budgets).
 
 * Every flop is a scan flop, on eight chains from ``scan_in[c]`` to
   ``scan_out[c]``. Chain 7 holds the ``adc_clk`` registers and chains 0 to 6
   share the ``clk`` registers. Each chain holds registers of one clock only, so
   there are no lockup latches, and each clock shifts from its own port.
-* In run tenth-pass the chains are 1,007 flops long (0 to 5), 1,008 (6) and
-  218 (7). On the final netlist every chain shifted 2,152 cycles at 25 MHz
-  with no mismatch and no unknown bit.
+* In run fourteenth-pass the chains are 1,070 flops long (chains 0, 1, 3 and
+  5), 1,071 (2, 4 and 6) and 218 (7). On the final netlist every chain shifted
+  2,278 cycles at 25 MHz with no mismatch and no unknown bit.
 * Clock gates take ``scan_en`` on SCE, so they are open during shift.
 * In functional operation the chip must hold ``test_mode``, ``scan_en`` and
-  ``mbist_en`` low. The timing models hold ``test_mode`` and ``scan_en`` at 0
-  and carry the arcs of ``mbist_en``.
+  ``mbist_en`` low.
 * In functional mode each ``scan_out`` follows the last flop of its chain, a
   data register that can be unknown in a four-state simulation. The four-state
-  check of run tenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
+  check of run fourteenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
   and ``mbist_fail``, and none was unknown after reset. Which ``scan_out`` bits
   are unknown with this layout's chains was not measured. A chip-level gate
   simulation should therefore leave every ``scan_out`` out in functional mode.
@@ -446,7 +475,7 @@ The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
 
 * ``clk`` runs at 115 MHz, with ``scan_en`` and ``test_mode`` low and
   ``rst_n`` released.
-* In run tenth-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
+* In run fourteenth-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
   ``mbist_en`` (about 160 us), with ``mbist_fail`` low and no fail bit set, in
   the MBIST check on the final netlist. The March takes 3 x 512 x 12 = 18,432
   of them.
@@ -476,20 +505,21 @@ File                        View                                  Use
 ``dfs_detector.v``          netlist without fill cells            chip LVS, gate simulation, flat timing
 ``dfs_detector_slow.spef``  parasitics, maximum RC                flat timing with the netlist, slow
 ``dfs_detector_fast.spef``  parasitics, minimum RC                flat timing with the netlist, fast
-``dfs_detector.sdc``        constraints of mode func              flat timing, the block's own constraints
+``dfs_detector.sdc``        constraints of mode mbist             flat timing, the block's own constraints
 =========================== ===================================== =========================================
 
-The abstract of run tenth-pass was read back against the final database. Its
-L, its obstructions (OVERLAP and the seven routing layers, none in the notch),
-its 131 signal pins and its ten TopMetal2 taps all match.
+The abstract of run fourteenth-pass was read back against the final database.
+Its L, its obstructions (OVERLAP and the seven routing layers, none in the
+notch), its 131 signal pins and its ten TopMetal2 taps all match.
 
 Timing models
 ~~~~~~~~~~~~~
 
 * Each model is written by an OpenROAD run that loads only its own corner, for
-  the standard cells and the SRAMs, in mode ``func`` with clocks propagated.
-* ``test_mode``, ``scan_en`` and ``mbist_en`` are held low, so there are no
-  shift, capture or BIST arcs.
+  the standard cells and the SRAMs, in mode ``mbist`` with clocks propagated.
+* ``test_mode`` and ``scan_en`` are held low, so there are no shift or capture
+  arcs. ``mbist_en`` is free, and its setup and hold arcs against ``clk`` are
+  in the models.
 * The clock ports are undriven in the models. The clock arcs count from the
   clock pin through the block's own tree, and each clock port has min and max
   clock-tree-path arcs. The chip adds its own driver and tree.
@@ -499,10 +529,10 @@ Timing models
 * The Liberty area is not the area of the L. The outline is taken from the
   abstract.
 
-In run tenth-pass each model was timed against the block at its own corner,
-port group by port group (sample bus, register inputs, ``tx_active``, register
-outputs and ``irq``, both checks of each). Every group agreed within 0.001 ns,
-against tolerances of 0.020 to 0.087 ns.
+In run fourteenth-pass each model was timed against the block at its own
+corner, port group by port group (sample bus, register inputs, ``tx_active``,
+register outputs and ``irq``, both checks of each). Every group agreed within
+0.001 ns, against tolerances of 0.020 to 0.057 ns.
 
 Parasitics
 ~~~~~~~~~~
@@ -511,21 +541,23 @@ The final report extracts the routed wires once with the kit's OpenRCX rules
 and cut resistances, as sign-off does, and scales the capacitance of that one
 extraction by 1.12 for the slow corner and 0.88 for the fast one, since the
 rules hold a single nominal model. Each model is timed with its own set, and
-both sets are handed off. In run tenth-pass the two sets hold 869.2 pF and
-682.9 pF of wire capacitance, the figures of the sign-off command's own
-extraction.
+both sets are handed off. In run fourteenth-pass the two sets hold 929.9 pF
+and 730.6 pF of wire capacitance, the figures of the sign-off command's own
+extraction at the two corners.
 
 Constraints
 ~~~~~~~~~~~
 
-``dfs_detector.sdc`` is mode ``func`` as the flow reads it for the timing
+``dfs_detector.sdc`` is mode ``mbist`` as the flow reads it for the timing
 models (clock ports undriven), written back by OpenSTA with every name resolved
 and with no procedures. It holds the clocks, their uncertainty, the case
-analysis, the drivers and loads, the derates, the port budgets and the crossing
-exceptions. The port budgets count from a register clock pin near the mean
-clock arrival (``-reference_pin``), and the exceptions name pins inside the
-block, so the file applies to the block's netlist with its SPEF. The shift and
-BIST modes are not handed off, since no model covers them.
+analysis (``scan_en`` and ``test_mode`` at 0), the drivers and loads, the
+derates, the port budgets and the crossing exceptions. The port budgets count
+from a register clock pin near the mean clock arrival (``-reference_pin``), and
+the exceptions name pins inside the block, so the file applies to the block's
+netlist with its SPEF. It times every path of mode ``func`` and the paths from
+``mbist_en`` besides. The shift mode is not handed off, since no model covers
+it.
 
 Refreshing the figures
 ----------------------

@@ -625,20 +625,21 @@ macro input hold   ADDR 0.85 ns, DIN 1.02 to 1.09 ns at slow; ADDR 0.43 ns, DIN
 peak power         planned about 35 mW, about 30 mA. Release 1.0 draws 71.7 mW
                    at the workload, 27.8 mW of it in the clock network, about
                    60 mA (run seventh-pass). Release 1.1 draws 47.6 mW, 13.1 mW
-                   of clock, about 40 mA (run tenth-pass). Releases 1.1 and 1.2
-                   hold the goals of at most 54 mW and 15 mW of clock. The speed
+                   of clock, about 40 mA (run tenth-pass), and release 1.2
+                   46.3 mW, 10.4 mW of clock (run fourteenth-pass). Both hold
+                   the goals of at most 54 mW and 15 mW of clock. The speed
                    grade keeps them at 125 MHz, where release 1.1's tree would
                    draw about 51.7 and 14.3 mW, so the energy of a cycle may not
                    grow
 static IR drop     2% at 1.25 x peak power is 1.6% (19 mV) per rail at the peak
                    workload, judged at the power of the layout signed off.
-                   Release 1.0 0.373%, release 1.1 0.306%
+                   Release 1.0 0.373%, release 1.1 0.306%, release 1.2 0.271%
 EM                 70% of half the LEF limit at 1.25 x current is 28% of the LEF
-                   limit at peak current. Release 1.0 0.543 and release 1.1
-                   0.544 of the derated limit
+                   limit at peak current. Release 1.0 0.543, release 1.1 0.544
+                   and release 1.2 0.421 of the derated limit
 cells              32,000 placed planned, 64,000 ceiling. Release 1.0 placed
                    73,287 cells (run seventh-pass), release 1.1 73,459 (run
-                   tenth-pass)
+                   tenth-pass), release 1.2 77,181 (run fourteenth-pass)
 area               the net additions of the speed grade (pipeline registers,
                    upsizing, hold cells) at most 20,000 um2 of cells, with the
                    removed balancing chains counted against them. Release
