@@ -19,6 +19,10 @@ and IR drop are the sign-off command's, the macro clock lead comes from that
 run's final summary, and the scan, BIST, four-state and EM results from the own
 checks on its final netlist and grid.
 
+Release 1.2 is signed off on that layout: ``signoff run --record`` and
+``signoff run --release`` both gave SIGNOFF PASS, and every own check passed
+(record of run fourteenth-pass).
+
 Changes from release 1.1
 ------------------------
 

@@ -329,3 +329,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - not routed
      - see record (53.10% of the L)
      - ``thirteenth_pass.rst``
+   * - fourteenth-pass
+     - 0467535 to extraction, cc7a3d5 from the ECO on
+     - make signoff, clean checkout; release 1.2
+     - +0.170
+     - 0.00
+     - +0.093
+     - 0
+     - main deck 0 markers
+     - 1,173,873
+     - ``fourteenth_pass.rst``
