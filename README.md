@@ -57,7 +57,7 @@ passed (9 of 9). No clean build of the release commit was run.
 |---|---|---|---|---|
 | 1.0 | `release-1.0` | 958b082 | seventh-pass | 9d861c8 |
 | 1.1 | `release-1.1` | b6bbe04 | tenth-pass, eleventh-pass | 9b496e0 |
-| 1.2 | `release-1.2` | the tagged commit | fourteenth-pass | 0467535 through the first route's extraction, cc7a3d5 from the ECO on |
+| 1.2 | `release-1.2` | b5e742f | fourteenth-pass | 0467535 through the first route's extraction, cc7a3d5 from the ECO on |
 
 A clone of `main` holds no tags unless they are fetched, so each release is
 named by its commit too. Each release stays buildable from its commit.
