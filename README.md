@@ -77,8 +77,9 @@ is part of every layout.
 | overlong state under periodic transmission | after a lasting noise rise, each blanked frame ends the overlong state, so with our own transmission every 300 us the floors never learn and a long pulse is logged every 300 us (specified behaviour, a change is a new feature) | design review D7 |
 | adjacent floors at about 1 LSB rms of noise | the adjacent floor sum is about 1.25 and `lg` of 1 equals `lg` of 0, so the adjacent decision's threshold is coarse there; `floor_noise_tb` skips its adjacent probes at that level | `floor_noise_tb` |
 | DC term of the branch sums | rounding toward minus infinity in the specified filter arithmetic puts about 2 units of power into bin 3 (7.7 against about 5.5 in the other bins at 3 LSB rms); the model does the same | `floor_noise_tb` |
-| mutant 10, the lost reset of `u_floor.delta_valid_q` | changes no port outside scan mode; counted a survivor by the sign-off command | verification notes |
-| mutant 99, an extra write of `fft8`'s work entry 4 | no port can show it: a one-off equivalence proof of `fft8` against the mutant passed; the command's own proof did not finish in its minute, so it counts a survivor | verification notes |
+| mutant 10, the lost reset of `u_floor.delta_valid_q` | changes no port outside scan mode; set aside by rule in the release run, a survivor in some earlier runs | verification notes |
+| mutant 99, an extra write of `fft8`'s work entry 4 | no port can show it: a one-off equivalence proof of `fft8` passed, and the command proved it equivalent in the release run, but its proof did not finish in its minute in an earlier run, which counted a survivor | verification notes |
+| checks not run on release 1.2 | the kit's extra DRC rules and density (`make drc-extra`), the flow's power stage (`make flow-power`), and a clean build of the release commit | fourteenth-pass |
 | 125 MHz speed grade | deferred; its RTL changes are carried, and its last whole pass missed setup by 0.234 ns on three register read data bits at 8.0 ns | twelfth-pass, skew-trial |
 | locked `tones` case at 125 MHz | its transmit window is placed in 115 MHz cycles; `tones_125` carries it at 8.0 ns | verification notes |
 | decision latency padding | one finishing stage of `band_detect` is spare, so a stage added to `fft8`, `bin_power` or `band_detect` may take one cycle at most | specification, Decision timing |
