@@ -4,7 +4,10 @@ Verification
 The top-level testbench was written from the specification apart from the RTL,
 and drives only the ports. Its cases come from the reference model, which was
 also written from the specification alone and checks itself against a
-floating-point FFT. Each run ends with ``BENCH PASS`` or stops at the first
+floating-point FFT. Its self-test also runs the floor update alone over up to
+250,000 frames of weak noise at ``FLOOR_SHIFT`` 1, 8 and 15 and requires each
+floor within 1/16 unit and 5% of the mean power; with 15 fraction bits in place
+of 19 it fails (``make model-check`` runs both). Each run ends with ``BENCH PASS`` or stops at the first
 mismatch, and each has a watchdog.
 
 Runs
