@@ -19,6 +19,7 @@ model-check:
 	$(PYTHON) model/dfs_model.py --self-test
 	! $(PYTHON) model/dfs_model.py --self-test --flip-twiddle 3 > build/model_bad.log 2>&1
 	! $(PYTHON) model/dfs_model.py --self-test --floor-fraction 15 > build/model_bad_floors.log 2>&1
+	! $(PYTHON) model/dfs_model.py --self-test --own-reads 8 > build/model_bad_mask.log 2>&1
 
 # FUNCTION
 bench:

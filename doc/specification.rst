@@ -220,27 +220,38 @@ floors of the floor trackers need four of them, so a stage added later to
 ``fft8``, ``bin_power`` or ``band_detect`` can take the one spare stage, and a
 second one would break the 64 cycles at 125 MHz.
 
-``tx_active`` runs through a 64-stage delay line (tap ``k`` is the port ``k``
-cycles ago). A frame is blanked when, at its decision cycle, any of taps 42 to
-64 is high, when the guard counter is not zero, or when it is one of the
-``TAPS`` frames that start with a discontinuity mark. The guard counter is loaded
-with ``GUARD`` in every cycle in which tap 64 is high and counts down to zero
-otherwise, so the blank is held for ``GUARD`` cycles after the last tap falls.
-Blanked frames give no detection and freeze the floors.
+A frame is blanked when it holds, or its filter span reaches back to, a sample
+of our own transmission, however long the sample stream pauses. It is blanked
+when either rule below holds, and when it is one of the ``TAPS`` frames that
+start with a discontinuity mark. Blanked frames give no detection and freeze
+the floors.
 
-The guard must cover the ADC latency, the FIFO latency and the filter's span of
-8 x ``TAPS`` samples. We allow 16 samples for the ADC and 12 cycles for the FIFO
-(one ``adc_clk`` period, the four-stage pointer copy and the read). At 115 MHz
-that is 46 + 12 + 23 x ``TAPS`` cycles, so the minimum is
-``GUARD_MIN = 58 + 23 x TAPS`` cycles, and ``GUARD`` resets to that value (127
-at ``TAPS`` = 3, up to 196 over the accepted range).
+* Own samples are tagged at the FIFO read. A read is tagged in every cycle in
+  which ``tx_active`` is high and for the next 25 reads after it was last high,
+  counted in reads and not in cycles. A frame that holds a tagged read (or a
+  read since the previous frame's last read, where a mark dropped a frame) is
+  blanked together with the ``TAPS - 1`` frames after it. The 25 reads cover
+  the 8 words that can wait in the FIFO and 17 samples still to be written: we
+  allow the ADC to hold 16 samples taken while ``tx_active`` was high, and one
+  more sample can be taken within the ``clk`` cycle in which it falls.
+* ``tx_active`` also runs through a 64-stage delay line (tap ``k`` is the port
+  ``k`` cycles ago). A frame is blanked when, at its decision cycle, any of
+  taps 42 to 64 is high or the guard counter is not zero. The guard counter is
+  loaded with ``GUARD`` in every cycle in which tap 64 is high and counts down
+  to zero otherwise, so the blank is held for ``GUARD`` cycles after the last
+  tap falls.
 
-At 125 MHz a sample lasts 3.125 cycles, and the same allowances come to
-50 + 12 + 25 x ``TAPS`` cycles, 137 at ``TAPS`` = 3. The guard only starts when
-tap 64 falls, while a frame decides 42 cycles after its last read, so the guard
-needs 22 cycles less than the allowances, about 40 + 25 x ``TAPS`` cycles (115
-at ``TAPS`` = 3). The reset value covers that with 12 cycles to spare and stays
-above it over the accepted range, so ``GUARD`` keeps its reset value at 125 MHz.
+The tags follow the samples through a pause. The delay line and the guard are
+timed in cycles from the port and give the guard time after our own
+transmission. ``GUARD`` resets to ``58 + 23 x TAPS`` cycles (127 at ``TAPS`` =
+3, up to 196 over the accepted range). In a stream without pauses that covers
+16 samples of ADC latency, 12 cycles of FIFO latency (one ``adc_clk`` period,
+the four-stage pointer copy and the read) and the filter's span of 8 x
+``TAPS`` samples at 115 MHz (46 + 12 + 23 x ``TAPS``), so every frame that
+the tags blank is then blanked by the guard too. At 125 MHz the same
+allowances come to about 40 + 25 x ``TAPS`` cycles after tap 64 falls (115 at
+``TAPS`` = 3), since a frame decides 42 cycles after its last read, and the
+reset value covers that too.
 
 Pulse detector
 ~~~~~~~~~~~~~~
@@ -783,40 +794,3 @@ register map or the acknowledge cycle of the register port.
        the coefficient select in ``u_filter`` and back into ``reg_rdata``)
        failed by 0.79 ns at global route (run grade-place, density 0.50).
        Synthesis had kept the overrides as a chain nine gates deep.
-
-Release 1.2 fixes
-~~~~~~~~~~~~~~~~~
-
-Three faults were found in the RTL of release 1.1 and the speed grade changes.
-Each is mended in this specification, the reference model and the RTL alike,
-and each has an extra bench that fails on the old RTL and passes on the new.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 44 38
-
-   * - Unit
-     - Change
-     - Reason and bench
-   * - ``noise_floor``, ``band_detect``
-     - Each floor keeps 19 fraction bits below its 32 integer bits, and the
-       decisions read the sums of the floors cut to integers (Power, floors
-       and decisions). The model with these floors writes every case file
-       unchanged.
-     - With the reset shaping values (``FLOOR_SHIFT`` 8) and 3 LSB rms of
-       noise, the integer floors walked down to 0 and the in-band decision
-       fired on noise alone. ``floor_noise_tb`` logged 384 records in 4,000
-       frames on them. With 15 fraction bits and integer parts summed, 1 LSB
-       rms logged 60 records in 4,000 frames, and at ``FLOOR_SHIFT`` 15 a
-       floor over a mean power under one walked to zero (the model's floor
-       check).
-   * - ``pulse_detector``
-     - A pulse is discarded when its width reaches or passes ``MAX_WIDTH``,
-       and when it closes with a width at or above ``MAX_WIDTH``.
-     - A pulse open when ``MAX_WIDTH`` was lowered below its width was logged
-       when it closed (width 12 over ``MAX_WIDTH`` 5). ``width_limit_tb``.
-   * - ``dfs_detector``, ``sample_fifo``
-     - The 64-cycle assertion applies to frames written without a pause. The
-       FIFO keeps one bit a word for it, which synthesis removes.
-     - A pause of ``adc_valid`` inside a frame stopped the simulation,
-       although the frame is processed correctly. ``stream_pause_tb``.

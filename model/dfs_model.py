@@ -47,6 +47,7 @@ FIFO_LATENCY = 8
 DECISION_LATENCY = 42
 TX_TAP_FIRST = 42
 TX_TAP_LAST = 64
+OWN_READS = 25
 UPDATE_CYCLES = 96
 SEARCH_CYCLES = 512
 CLEAR_CYCLES = 512
@@ -282,16 +283,50 @@ def read_cycle(sample, cycles=CYCLES_PER_SAMPLE):
     return FIFO_LATENCY + sample * cycles
 
 
-def decision_cycle(frame_start, cycles=CYCLES_PER_SAMPLE):
-    return read_cycle(frame_start + BRANCHES - 1, cycles) + DECISION_LATENCY
+def decision_cycle(frame_start, cycles=CYCLES_PER_SAMPLE, reads=None):
+    last = frame_start + BRANCHES - 1
+    if reads is None:
+        return read_cycle(last, cycles) + DECISION_LATENCY
+    return np.asarray(reads, dtype=np.float64)[last] + DECISION_LATENCY
 
 
-def tx_blank(starts, tx_windows, guard, cycles=CYCLES_PER_SAMPLE):
+def tx_blank(starts, tx_windows, guard, cycles=CYCLES_PER_SAMPLE, reads=None):
     # taps 42 to 64 of the delay line, then the guard counter after tap 64
-    decision = decision_cycle(starts.astype(np.float64), cycles)
+    decision = decision_cycle(starts.astype(np.float64) if reads is None else starts, cycles, reads)
     blank = np.zeros(len(starts), dtype=bool)
     for begin, end in tx_windows:
         blank |= (begin <= decision - TX_TAP_FIRST) & (end > decision - TX_TAP_LAST - guard)
+    return blank
+
+
+def own_frames(starts, tx_windows, cycles=CYCLES_PER_SAMPLE, reads=None):
+    # A read is tagged while tx_active is high and for OWN_READS reads after it falls. A frame
+    # is own when a read since the previous frame's last read is tagged.
+    count = int(starts[-1]) + BRANCHES if len(starts) else 0
+    if reads is None:
+        reads = read_cycle(np.arange(count, dtype=np.float64), cycles)
+    reads = np.asarray(reads, dtype=np.float64)[:count]
+    tagged = np.zeros(count, dtype=bool)
+    for begin, end in tx_windows:
+        tagged |= (begin <= reads) & (reads < end)
+        after = int(np.searchsorted(reads, end, side="left"))
+        tagged[after:after + OWN_READS] = True
+    own = np.zeros(len(starts), dtype=bool)
+    previous = 0
+    for frame, start in enumerate(starts.tolist()):
+        last = start + BRANCHES
+        own[frame] = bool(tagged[previous:last].any())
+        previous = last
+    return own
+
+
+# Frames blanked by tx_active: the cycle mask with its guard, and each own frame with the
+# TAPS - 1 frames after it, whose filter span reaches back to it.
+def transmit_blank(starts, tx_windows, config, cycles=CYCLES_PER_SAMPLE, reads=None):
+    blank = tx_blank(starts, tx_windows, config.guard, cycles, reads)
+    own = own_frames(starts, tx_windows, cycles, reads)
+    for back in range(config.taps):
+        blank[back:] |= own[:len(own) - back]
     return blank
 
 
@@ -435,14 +470,17 @@ Result = namedtuple(
     "starts power blanked inband adjacent floor_in floor_adj log_cycles")
 
 
-def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_PER_SAMPLE):
+# reads gives the clk cycle of each sample's FIFO read where the stream pauses, and is
+# otherwise taken from the steady mapping.
+def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_PER_SAMPLE,
+        reads=None):
     i = np.asarray(i, dtype=np.int64)
     q = np.asarray(q, dtype=np.int64)
     starts, marked = segment(len(i), marks)
     take = starts[:, None] + np.arange(BRANCHES)
     bin_re, bin_im = bank_bins(i[take], q[take], config.coef, twiddle)
     power = bin_power(bin_re, bin_im)
-    tx_blanked = tx_blank(starts, tx_windows, config.guard, cycles)
+    tx_blanked = transmit_blank(starts, tx_windows, config, cycles, reads)
 
     # floors with FLOOR_FRACTION fraction bits; decisions read the integer part of their sums
     fine_floors = [(1 << (32 + FLOOR_FRACTION)) - 1] * BRANCHES
@@ -507,7 +545,7 @@ def run(i, q, config, marks=(0,), tx_windows=(), twiddle=TWIDDLE, cycles=CYCLES_
             records.append(Record(closing["start"] & FULL32, int(break_pending or far),
                                   int(closing["adjacent"]), closing["peak"],
                                   closing["start_bin"], closing["end_bin"], closing["width"]))
-            log_cycles.append(decision_cycle(start, cycles))
+            log_cycles.append(decision_cycle(start, cycles, reads))
             break_pending = False
             last_start = closing["start"]
 
@@ -813,11 +851,39 @@ def check_detector():
     return failures
 
 
+def check_transmit_mask():
+    # tx_active falls at cycle 3000 and the stream pauses for 40 samples, after which the 16
+    # samples still held by the ADC are read. The cycle mask with its guard misses some of
+    # their frames, and the tags must blank them all and stop within their allowance.
+    failures = []
+    config = Config(taps=3)
+    count = 3000
+    reads = read_cycle(np.arange(count, dtype=np.float64))
+    first = int(np.searchsorted(reads, 3000))
+    reads[first:] += 40 * CYCLES_PER_SAMPLE
+    starts = np.arange(0, count - BRANCHES + 1, BRANCHES, dtype=np.int64)
+    windows = [(1000, 3000)]
+    blank = transmit_blank(starts, windows, config, reads=reads)
+    cycle_mask = tx_blank(starts, windows, config.guard, reads=reads)
+    held = np.arange(first + 16) // BRANCHES
+    frames = np.unique(held[reads[:first + 16] >= 1000])
+    reach = np.unique(np.concatenate([frames + back for back in range(config.taps)]))
+    if not blank[reach].all():
+        failures.append("frames %s hold or reach own samples and are not blanked"
+                        % reach[~blank[reach]].tolist())
+    if cycle_mask[reach].all():
+        failures.append("the cycle mask alone blanks every own frame, so the case tests nothing")
+    last = (first + OWN_READS - 1) // BRANCHES + config.taps
+    if blank[last + 1:].any():
+        failures.append("frames after %d are blanked" % last)
+    return failures
+
+
 def self_test(twiddle):
     checks = (("lg", check_lg), ("arithmetic", lambda: check_arithmetic(twiddle)),
               ("tones", lambda: check_tones(twiddle)), ("histogram", check_histogram),
               ("engine", check_engine), ("search", check_search), ("floors", check_floors),
-              ("detector", check_detector))
+              ("detector", check_detector), ("mask", check_transmit_mask))
     failed = 0
     for name, check in checks:
         failures = check()
@@ -840,11 +906,16 @@ def main():
                         help="negate S of branch twiddle R (to see the self-test fail)")
     parser.add_argument("--floor-fraction", type=int, metavar="N",
                         help="keep N fraction bits in the floors (to see the self-test fail)")
+    parser.add_argument("--own-reads", type=int, metavar="N",
+                        help="tag N reads after tx_active falls (to see the self-test fail)")
     arguments = parser.parse_args()
 
     if arguments.floor_fraction is not None:
         global FLOOR_FRACTION
         FLOOR_FRACTION = arguments.floor_fraction
+    if arguments.own_reads is not None:
+        global OWN_READS
+        OWN_READS = arguments.own_reads
 
     twiddle = list(TWIDDLE)
     if arguments.flip_twiddle is not None:

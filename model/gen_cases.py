@@ -237,7 +237,9 @@ def intent(case, result):
 
 def tx_margin(case, result, cycles):
     failures = []
-    blank = model.tx_blank(result.starts, tx_cycles(case, cycles), GUARD_CYCLES, cycles)
+    config = model.Config(TAPS)
+    config.guard = GUARD_CYCLES
+    blank = model.transmit_blank(result.starts, tx_cycles(case, cycles), config, cycles)
     edges = np.flatnonzero(blank[1:] != blank[:-1]) + 1
     for start, length, *_ in case.pulses:
         # frames whose filter span holds a sample of the pulse

@@ -18,6 +18,7 @@ module band_detect #(
   input  logic [31:0]      power,
   input  logic [31:0]      power_timestamp,
   input  logic             power_mark,
+  input  logic             sample_read,
   input  logic             last_read,
   output logic             decision_valid,
   output logic             inband_decision,
@@ -67,6 +68,14 @@ module band_detect #(
   logic [15:0]              guard_next;
   logic                     tx_blank_q;
   logic [2:0]               mark_count_q;        // frames still blanked after a mark
+
+  logic [4:0]               own_reads_q;         // reads still tagged after tx_active
+  logic                     own_read;
+  logic                     own_push;
+  logic                     frame_own_q;
+  logic                     own_clk;
+  logic [41:0]              own_history_q;       // own flag of each frame, last read to decision
+  logic [2:0]               own_count_q;         // frames still blanked after an own frame
 
   // lg(x) = 16 e + f
   function automatic logic [9:0] level_of(input logic [33:0] x);
@@ -261,10 +270,69 @@ module band_detect #(
     end
   end
 
+  // OWN SAMPLES
+  // Samples of our own transmission can be read long after tx_active falls, since the stream
+  // may pause. They are tagged by counting reads, not cycles: at most 8 words wait in the FIFO
+  // and at most 17 samples taken before tx_active falls are still to be written (16 held by
+  // the ADC and one taken within the clk cycle).
+  localparam int OWN_READS = 25;
+
+  assign own_read = sample_read && (tx_active || (own_reads_q != 5'd0));
+  assign own_push = last_read && (frame_own_q || own_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_reads_q <= 5'd0;
+      frame_own_q <= 1'b0;
+    end else begin
+      if (tx_active) begin
+        own_reads_q <= 5'(OWN_READS);
+      end else if (sample_read && (own_reads_q != 5'd0)) begin
+        own_reads_q <= own_reads_q - 5'd1;
+      end
+      if (last_read) begin
+        frame_own_q <= 1'b0;
+      end else if (own_read) begin
+        frame_own_q <= 1'b1;
+      end
+    end
+  end
+
+  // The flag of a frame travels beside it from its last read to its decision, 42 cycles.
+  clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (reset_open || own_push || (own_history_q != 42'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge own_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_history_q <= '0;
+    end else begin
+      own_history_q <= {own_history_q[40:0], own_push};
+    end
+  end
+
+  // A frame with an own sample and the TAPS - 1 frames after it reach back to it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_count_q <= 3'd0;
+    end else begin
+      if (decision_valid) begin
+        if (own_history_q[41]) begin
+          own_count_q <= 3'(TAPS - 1);
+        end else if (own_count_q != 3'd0) begin
+          own_count_q <= own_count_q - 3'd1;
+        end
+      end
+    end
+  end
+
   assign decision_valid = finish_q[FINISH_STAGES-1];
   assign inband_decision = inband_decision_q;
   assign adj_decision = adj_decision_q;
-  assign blank = tx_blank_q || mark_q || (mark_count_q != 3'd0);
+  assign blank = tx_blank_q || mark_q || (mark_count_q != 3'd0) || own_history_q[41] || (own_count_q != 3'd0);
   assign decision_mark = mark_q;
   assign decision_timestamp = timestamp_q;
   assign inband_level = inband_level_q;

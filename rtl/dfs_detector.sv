@@ -47,6 +47,7 @@ module dfs_detector #(
   logic        rd_valid;
   logic [24:0] rd_word;
   logic        rd_steady;
+  logic        sample_read;
 
   sample_fifo u_fifo (
     .adc_clk    (adc_clk),
@@ -63,6 +64,8 @@ module dfs_detector #(
     .rd_word    (rd_word),
     .rd_steady  (rd_steady)
   );
+
+  assign sample_read = rd_valid && rd_ready;
 
   // FILTER BANK
   logic        coef_write;
@@ -218,6 +221,7 @@ module dfs_detector #(
     .power              (power),
     .power_timestamp    (power_timestamp),
     .power_mark         (power_mark),
+    .sample_read        (sample_read),
     .last_read          (last_read),
     .decision_valid     (decision_valid),
     .inband_decision    (inband_decision),
@@ -251,7 +255,7 @@ module dfs_detector #(
   assign read_position = rd_word[24] ? 3'd0 : read_position_q;
   assign first_read = (read_position == 3'd0) ? cycle_q : first_read_q;
   assign steady = (read_position == 3'd0) || (steady_q && rd_steady);
-  assign frame_read = rd_valid && rd_ready && (read_position == 3'd7);
+  assign frame_read = sample_read && (read_position == 3'd7);
   assign waiting_slot = waiting_count_q - 3'(decision_valid);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -265,7 +269,7 @@ module dfs_detector #(
       waiting_count_q <= 3'd0;
     end else begin
       cycle_q <= cycle_q + 32'd1;
-      if (rd_valid && rd_ready) begin
+      if (sample_read) begin
         read_position_q <= read_position + 3'd1;
         first_read_q <= first_read;
         steady_q <= steady;

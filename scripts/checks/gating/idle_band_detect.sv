@@ -9,6 +9,7 @@ module idle_band_detect (
   input  logic             power_valid,
   input  logic [31:0]      power_timestamp,
   input  logic             power_mark,
+  input  logic             sample_read,
   input  logic             last_read,
   input  logic             power_first_a,
   input  logic             power_first_b,
@@ -121,6 +122,10 @@ module idle_band_detect (
     assert (u_a.guard_q == u_b.guard_q);
     assert (u_a.tx_blank_q == u_b.tx_blank_q);
     assert (u_a.mark_count_q == u_b.mark_count_q);
+    assert (u_a.own_reads_q == u_b.own_reads_q);
+    assert (u_a.frame_own_q == u_b.frame_own_q);
+    assert (u_a.own_history_q == u_b.own_history_q);
+    assert (u_a.own_count_q == u_b.own_count_q);
   end
 
 endmodule
