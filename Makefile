@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/checks/checks.mk
 
-.PHONY: all cases model-check bench bench-mutants early ci signoff drc-extra clean
+.PHONY: all cases model-check bench bench-mutants bench-taps6 early ci signoff drc-extra clean
 
 all: flow
 
@@ -28,12 +28,44 @@ bench:
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
+# The sign-off command runs every bench at the top's TAPS of 3. The transmit mask bench also
+# runs on a copy of the top with TAPS 6, the top of the accepted range, whose guard and filter
+# span are the longest.
+TAPS6_BUILD := build/bench_taps6
+TAPS6_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TAPS6_FILES := $(filter-out rtl/dfs_detector.sv,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+bench-taps6:
+	@test -n "$(PDK_ROOT)" || { echo "bench-taps6: PDK_ROOT is not set"; exit 1; }
+	@rm -rf $(TAPS6_BUILD)
+	@mkdir -p $(TAPS6_BUILD)
+	sed 's/parameter int TAPS = 3/parameter int TAPS = 6/' rtl/dfs_detector.sv > $(TAPS6_BUILD)/dfs_detector.sv
+	grep -q 'parameter int TAPS = 6' $(TAPS6_BUILD)/dfs_detector.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 4 \
+	  --Mdir $(TAPS6_BUILD)/obj --top-module tx_pause_tb -o bench \
+	  $(TAPS6_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(TAPS6_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(TAPS6_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+	  $(TAPS6_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $(TAPS6_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(TAPS6_FILES) $(TAPS6_BUILD)/dfs_detector.sv tb/tx_pause_tb.sv > $(TAPS6_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(TAPS6_BUILD)/build.log; exit 1; }
+	@for seed in 1 2; do \
+	  log=$(TAPS6_BUILD)/seed$$seed.log; \
+	  timeout 300 $(TAPS6_BUILD)/obj/bench +seed=$$seed +taps=6 +period_ns=8.695 > $$log 2>&1; \
+	  grep -v '^- ' $$log | tail -n 3; \
+	  if grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log || \
+	     [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "bench-taps6: seed $$seed failed, log in $$log"; exit 1; \
+	  fi; \
+	done
+
 # CONSTRAINTS ON THE PLACED DATABASE
 early: flow-detail
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_placed.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CI
-CI_STEPS := model-check bench-mutants prove-gating prove-gating-bad flow early flow-fpcheck-bad
+CI_STEPS := model-check bench-mutants bench-taps6 prove-gating prove-gating-bad flow early flow-fpcheck-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -52,7 +84,7 @@ ci:
 # failing verdict, and the target fails unless all of them pass and the verdict is
 # SIGNOFF PASS.
 OWN_CHECKS := checks checks-bad check-own check-own-bad handoff handoff-lef-bad handoff-check-bad \
-              prove-gating prove-gating-bad
+              prove-gating prove-gating-bad bench-taps6
 
 signoff: flow-layout
 	@mkdir -p build

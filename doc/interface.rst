@@ -43,6 +43,13 @@ of the sample bus arrive up to 9.0 ns after ``adc_clk``. The register port,
 ``tx_active``), and every port has 16 ns in ``shift``. Inputs are driven by
 ``sg13g2_buf_2`` and outputs load 20 fF.
 
+``adc_valid`` may be low in any period, and samples keep their order across a
+pause. The ADC may hold up to 16 samples, so that at most 16 samples taken
+before any instant are written after it. ``tx_active`` must be high, to within
+one ``clk`` cycle, whenever the ADC takes a sample of our own transmission.
+Under these two conditions no frame that holds or reaches back to such a
+sample is decided unblanked, whatever the pauses.
+
 Reset lengths
 ~~~~~~~~~~~~~
 
@@ -134,8 +141,11 @@ Address Name            Type Reset      Fields
 0x015   HIST_DATA       RO   0          [15:0] count of bin HIST_INDEX
 ======= =============== ==== ========== =================================================
 
-``GUARD`` resets to ``58 + 23 x TAPS`` (127 with ``TAPS`` = 3), the minimum that
-covers the ADC latency, the FIFO latency and the filter's span.
+``GUARD`` resets to ``58 + 23 x TAPS`` (127 with ``TAPS`` = 3). Frames that
+hold or reach back to samples read while ``tx_active`` is high, or within 25
+reads after it falls or after the core reset, are blanked at any ``GUARD`` and
+through any pause of ``adc_valid`` (specification, Decision timing and the
+transmit mask).
 ``FLOOR_SHIFT`` of 0 is taken as 1. ``INBAND_OFFSET`` and ``ADJ_OFFSET`` are in
 steps of 1/16 octave, so 53 is about 10 dB. ``MAX_WIDTH`` of 0 is taken as 1.
 Bits outside the fields read as 0. ``FLOOR_SHIFT`` and ``MAX_WIDTH`` read back

@@ -56,7 +56,9 @@ either domain is in reset.
   assert, release two ``clk`` edges after the port rises). It also resets the
   FIFO write side asynchronously. The register port gives no acknowledge while
   the core is in reset. After the release, the histogram is cleared (512 cycles)
-  and the log pointers restart at entry 0.
+  and the log pointers restart at entry 0. ``tx_active`` is not seen during the
+  reset, so the first 25 reads after it are tagged as our own samples
+  (Decision timing and the transmit mask).
 * ``adc_rst_n`` resets the FIFO write side through a ``reset_sync`` on
   ``adc_clk`` that is fed by both reset ports. On the read side it acts only
   through a two-stage ``sync_2ff`` on ``clk``, as a synchronous flush of the read
@@ -87,7 +89,10 @@ Sample FIFO
 is dropped. The discontinuity mark is set on the first word written after the
 write side leaves reset and on the first word written after a dropped sample.
 The read side drains up to one word every two ``clk`` cycles (57.5 MS/s), so the
-FIFO never fills at 40 MS/s.
+FIFO never fills at 40 MS/s. A word is read on the fifth or sixth ``clk`` edge
+after the ``adc_clk`` edge that writes it, one edge later when the first
+pointer synchronizer stage misses that edge, and later still when reads queue
+behind a pause.
 
 Every word read is one sample. The sample counter counts the words read since
 the core reset. The sample index of a word is the count before it, and the
@@ -226,14 +231,13 @@ when either rule below holds, and when it is one of the ``TAPS`` frames that
 start with a discontinuity mark. Blanked frames give no detection and freeze
 the floors.
 
-* Own samples are tagged at the FIFO read. A read is tagged in every cycle in
-  which ``tx_active`` is high and for the next 25 reads after it was last high,
-  counted in reads and not in cycles. A frame that holds a tagged read (or a
-  read since the previous frame's last read, where a mark dropped a frame) is
-  blanked together with the ``TAPS - 1`` frames after it. The 25 reads cover
-  the 8 words that can wait in the FIFO and 17 samples still to be written: we
-  allow the ADC to hold 16 samples taken while ``tx_active`` was high, and one
-  more sample can be taken within the ``clk`` cycle in which it falls.
+* Own samples are tagged at the FIFO read. A read made in a cycle in which
+  ``tx_active`` is high, or one of the next 25 reads after the last such
+  cycle, is tagged. The count is in reads and not in cycles, and the core reset
+  fills it, so the first 25 reads after the reset are tagged too. A frame that
+  holds a tagged read (or a read since the previous frame's last read, where a
+  mark dropped a frame) is blanked together with the ``TAPS - 1`` frames after
+  it.
 * ``tx_active`` also runs through a 64-stage delay line (tap ``k`` is the port
   ``k`` cycles ago). A frame is blanked when, at its decision cycle, any of
   taps 42 to 64 is high or the guard counter is not zero. The guard counter is
@@ -241,17 +245,32 @@ the floors.
   to zero otherwise, so the blank is held for ``GUARD`` cycles after the last
   tap falls.
 
-The tags follow the samples through a pause. The delay line and the guard are
-timed in cycles from the port and give the guard time after our own
-transmission. ``GUARD`` resets to ``58 + 23 x TAPS`` cycles (127 at ``TAPS`` =
-3, up to 196 over the accepted range). In a stream without pauses that covers
-16 samples of ADC latency, 12 cycles of FIFO latency (one ``adc_clk`` period,
-the four-stage pointer copy and the read) and the filter's span of 8 x
-``TAPS`` samples at 115 MHz (46 + 12 + 23 x ``TAPS``), so every frame that
-the tags blank is then blanked by the guard too. At 125 MHz the same
-allowances come to about 40 + 25 x ``TAPS`` cycles after tap 64 falls (115 at
-``TAPS`` = 3), since a frame decides 42 cycles after its last read, and the
-reset value covers that too.
+The tags follow the samples through a pause and through a core reset. The 25
+reads cover the 8 words that can wait in the FIFO and 17 samples still to be
+written when ``tx_active`` falls. We allow the ADC to hold up to 16 samples,
+and ``tx_active`` to cover every sample of our own transmission to within one
+``clk`` cycle, and one more sample can be taken within the cycle in which it
+falls. In a steady stream the FIFO holds at most one unread word, so at most
+18 of the 25 tagged reads carry our own samples.
+
+The delay line and the guard are timed in cycles from the port and give the
+guard time after our own transmission. ``GUARD`` resets to ``58 + 23 x
+TAPS`` cycles (127 at ``TAPS`` = 3, up to 196 over the accepted range). That
+is 16 samples of ADC latency, 12 cycles of FIFO latency (one ``adc_clk``
+period, the four-stage pointer copy and the read) and the filter's span of 8
+x ``TAPS`` samples at 115 MHz (46 + 12 + 23 x ``TAPS``), counted from the
+cycle in which ``tx_active`` falls. The guard starts 64 cycles after it, while
+a frame decides 42 cycles after its last read, so the reset value is 22 cycles
+longer than those allowances need. That surplus keeps every frame that the
+tags blank inside the guard in a stream without pauses at 115 MHz, so the
+reset value must not be trimmed to the allowances.
+
+At 125 MHz a sample lasts 3.125 cycles, and the allowances come to about 40 +
+25 x ``TAPS`` cycles after tap 64 falls (115 at ``TAPS`` = 3), which the reset
+value covers. The 25 tagged reads, however, reach 1 to 7 cycles past the end
+of the guard at ``TAPS`` 3 to 6, so the tags can blank one frame that holds no
+own sample after the guard has ended. A ``GUARD`` of ``58 + 25 x TAPS`` keeps
+them inside it at that clock.
 
 Pulse detector
 ~~~~~~~~~~~~~~

@@ -55,7 +55,7 @@ distance is 63 cycles at 8.695 ns and exactly 64 at 8.0 ns.
 Extra benches
 -------------
 
-Four extra benches of the same top check what the main bench, which is
+Five extra benches of the same top check what the main bench, which is
 locked, does not reach. The sign-off command counts them for coverage and
 mutants but not at a release. Each was seen to fail on the RTL it was written
 against.
@@ -90,6 +90,18 @@ Bench (runs)                 What it checks
                              frame (all 84 pairs, each at least 12 times): the
                              records and ``SAMPLE_COUNT`` equal the model's. The
                              old latency assertion stopped it
+``tx_pause_tb`` (2)          24 transmissions a run over floors trained on 20
+                             LSB rms of noise: ``tx_active`` high for 13 to
+                             3,000 cycles over our own +2.5 MHz tone, an ADC
+                             that holds 0 to 16 samples, then ``adc_valid`` low
+                             for 40 periods (1 us). No record may start from
+                             8 samples before ``tx_active`` rises to 400
+                             samples after the pause, and a 40-sample control
+                             pulse 25 us after each pause must be logged once.
+                             ``make bench-taps6`` runs it at ``TAPS`` 6 (seeds
+                             1 and 2). The mask timed in cycles logged our own
+                             transmission in the first period of every run, at
+                             both ``TAPS`` values
 ============================ ==================================================
 
 At 1 LSB rms the adjacent floor sum is about 1.25 and ``lg`` of 1 equals
@@ -100,6 +112,17 @@ of the RTL with scaled floors it caught in-band floors of 1.7 and 0.6 times
 their value and adjacent floors of 0.6, 0.5 and 2 times with every seed tried,
 adjacent floors of 1.9 times with 4 of 6 seeds, and adjacent floors of 1.7
 times with none.
+
+``tx_pause_tb`` drives one kind of pause only, from the first ``adc_clk``
+edge after ``tx_active`` falls, and its FIFO never holds more than a word or
+two. It cannot tell whether the tag count is long enough: on copies of the
+RTL with the ADC holding more samples than the specification allows, nothing
+was logged up to 26 held samples, since the filter's outer taps pass too
+little of the last few own samples to reach the threshold. An RTL that tags
+several reads fewer than 25, or blanks one frame fewer, would likely pass it.
+The model's mask check holds the rule itself (``make model-check``, seen to
+fail with 8 tagged reads). Blanking that runs too long but ends within 25 us
+of the pause is not caught either.
 
 Results
 -------

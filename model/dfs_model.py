@@ -300,13 +300,15 @@ def tx_blank(starts, tx_windows, guard, cycles=CYCLES_PER_SAMPLE, reads=None):
 
 
 def own_frames(starts, tx_windows, cycles=CYCLES_PER_SAMPLE, reads=None):
-    # A read is tagged while tx_active is high and for OWN_READS reads after it falls. A frame
-    # is own when a read since the previous frame's last read is tagged.
+    # A read is tagged while tx_active is high and for OWN_READS reads after it falls, and the
+    # first OWN_READS reads after the core reset are tagged too. A frame is own when a read
+    # since the previous frame's last read is tagged.
     count = int(starts[-1]) + BRANCHES if len(starts) else 0
     if reads is None:
         reads = read_cycle(np.arange(count, dtype=np.float64), cycles)
     reads = np.asarray(reads, dtype=np.float64)[:count]
     tagged = np.zeros(count, dtype=bool)
+    tagged[:OWN_READS] = True
     for begin, end in tx_windows:
         tagged |= (begin <= reads) & (reads < end)
         after = int(np.searchsorted(reads, end, side="left"))
@@ -846,8 +848,9 @@ def check_detector():
         failures.append("records %s, expected a pulse at 4000 and one at 11000 only" % found)
     elif not 10990 <= found[1][0] <= 11020 or found[1][1] != 1 or found[1][2] != 2:
         failures.append("second record %s, expected bin 2 at 11000 with the break flag" % (found[1],))
-    if not result.blanked[:4].all() or result.blanked[4:10].any():
-        failures.append("blanking after the first mark is wrong")
+    # the first mark blanks frames 0 to 3, the reads tagged after reset frames 0 to 6
+    if not result.blanked[:7].all() or result.blanked[7:10].any():
+        failures.append("blanking after the reset is wrong")
     return failures
 
 

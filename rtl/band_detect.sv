@@ -274,7 +274,8 @@ module band_detect #(
   // Samples of our own transmission can be read long after tx_active falls, since the stream
   // may pause. They are tagged by counting reads, not cycles: at most 8 words wait in the FIFO
   // and at most 17 samples taken before tx_active falls are still to be written (16 held by
-  // the ADC and one taken within the clk cycle).
+  // the ADC and one taken within the clk cycle). The count resets full, because tx_active is
+  // not seen during the core reset and the ADC may still hold our samples after it.
   localparam int OWN_READS = 25;
 
   assign own_read = sample_read && (tx_active || (own_reads_q != 5'd0));
@@ -282,7 +283,7 @@ module band_detect #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      own_reads_q <= 5'd0;
+      own_reads_q <= 5'(OWN_READS);
       frame_own_q <= 1'b0;
     end else begin
       if (tx_active) begin

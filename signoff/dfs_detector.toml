@@ -99,6 +99,14 @@ top = "stream_pause_tb"
 files = ["tb/stream_pause_tb.sv"]
 plusargs = ["+case=chirp +seed=1", "+case=pri +seed=2"]
 
+# tx_active high for 13 to 3,000 cycles over our own tone, with 0 to 16 samples held by the ADC,
+# then adc_valid low for 40 periods: no record from any transmission, and a control pulse after
+# each is logged. make bench-taps6 runs it at TAPS 6 too.
+[[extra_bench]]
+top = "tx_pause_tb"
+files = ["tb/tx_pause_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # POWER
 [power]
 mode = "func"

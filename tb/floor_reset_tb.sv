@@ -190,14 +190,18 @@ module floor_reset_tb;
     bit     inband;
     bit     adjacent;
     bit     open;
+    int     blanked;
     record_t pulse;
     expected.delete();
     floor_value = 64'hFFFF_FFFF;
     open = 1'b0;
-    // The first TAPS frames start with the discontinuity mark of the FIFO reset and are blanked
+    // The first 25 reads after the reset are tagged as our own samples, so frames 0 to 3 and
+    // the TAPS - 1 frames after them are blanked, which covers the TAPS frames that the
+    // discontinuity mark of the FIFO reset blanks.
+    blanked = 4 + taps - 1;
     for (int k = 0; k < PATTERN_FRAMES + TAIL_FRAMES; k++) begin
       power = (k < PATTERN_FRAMES) ? bin_power(pattern_i[k], pattern_q[k]) : 0;
-      inband = k >= taps && lg(4 * power) >= lg(4 * floor_value) + inband_offset;
+      inband = k >= blanked && lg(4 * power) >= lg(4 * floor_value) + inband_offset;
       adjacent = lg(4 * power) >= lg(4 * floor_value) + adj_offset;
       if (inband) begin
         if (!open) begin
@@ -216,7 +220,7 @@ module floor_reset_tb;
         if (open)
           expected.push_back(pulse);
         open = 1'b0;
-        if (k >= taps)
+        if (k >= blanked)
           floor_value = floor_value + ((power - floor_value) >>> ((floor_shift == 0) ? 1 : floor_shift));
       end
     end
