@@ -672,12 +672,13 @@ frames. The rows give the review's figures.
        adjacent carrier also raises the in-band power of the frame across it
        by 24 to 28 dB.
      - serious
-     - None in the design. A paused frame is processed like any other, as the
-       interface allows ``adc_valid`` to fall at any time, and the
-       requirements' stream never pauses. The integration notes ask the ADC
-       side not to pause ``adc_valid`` within one guard of the end of a
-       transmission, or software to raise ``GUARD`` by the longest pause.
-     - Open item in the README.
+     - FIFO reads are tagged while ``tx_active`` is high and for 25 reads
+       after, counted in reads, and a frame with a tagged read is blanked with
+       the ``TAPS - 1`` frames after it (specification, Decision timing and
+       the transmit mask). The rise across a gap beside a carrier is not
+       changed: with no sample lost the stream carries no mark, and the
+       filter sees the carrier's phase step.
+     - ``tx_pause_tb`` at ``TAPS`` 3 and 6, the model's mask check.
    * - D4
      - ``mbist`` is fixed at 115 MHz while a 125 MHz grade would need 8.0 ns
        there too.
@@ -712,3 +713,70 @@ frames. The rows give the review's figures.
      - minor
      - The row gives the speed grade's cap and release 1.2's outline.
      - Specification, Budgets.
+
+Review of the transmit mask change
+----------------------------------
+
+The tags on the FIFO reads were reviewed by a reviewer who read only the
+requirements and the specification and interface as changed. The review ran
+about 7,700 simulated cases against a model of the rule and the truth of which
+frames hold our own samples: single pauses of 1 to 200 periods from 4 us before
+``tx_active`` falls to 1.2 us after it, several pauses and a second
+transmission 1 to 300 cycles later, ``GUARD`` at 0 and at its reset value, ADC
+resets of 200 ns and 1 us around the fall, core resets after it, ``TAPS`` 3 and
+6, at 115 and 125 MHz. Under the specification's allowances no frame with an
+own sample was decided unblanked, where the cycle mask alone missed frames in
+792 of 3,264 single-pause cases. Each frame's tag reached exactly its decision
+and the ``TAPS - 1`` frames after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - 125 MHz, ``TAPS`` 3, 16 samples of ADC latency, no pause, ``GUARD``
+       127: the 25th tagged read is decided after the guard, and the frame
+       after the last own frame, which holds no own sample, is blanked. A
+       pulse starting there is logged one frame short. In random runs 5 of 93
+       transmissions at ``TAPS`` 3 and 29 of 108 at ``TAPS`` 6 lost a frame
+       so.
+     - minor
+     - None at 115 MHz, where the guard outlasts the tags by at least 11
+       cycles. The specification states the overrun at 125 MHz and the
+       ``GUARD`` of ``58 + 25 x TAPS`` that avoids it, for the deferred speed
+       grade.
+     - Specification, Decision timing and the transmit mask.
+   * - T2
+     - ``rst_n`` rises as ``tx_active`` falls after 2,708 cycles, with 16
+       samples held by the ADC: the count left reset at zero, the held samples
+       filled frames 0 and 1, the mark blanked frames 0 to 2, and frame 3,
+       which reaches back to frame 1, was decided unblanked. Read literally,
+       the text tagged the first 25 reads instead.
+     - minor
+     - The count resets full, so the first 25 reads after a core reset are
+       tagged (specification, Resets).
+     - ``floor_reset_tb`` predicts frames 0 to ``TAPS`` + 2 blanked after each
+       reset.
+   * - T3
+     - The text derived the reset ``GUARD`` from the fall of ``tx_active``
+       at 115 MHz and from tap 64 at 125 MHz. Counted from tap 64, 115 MHz
+       needs 22 cycles less, and that surplus is what keeps the tags inside
+       the guard there.
+     - minor
+     - The specification says so and that the reset value must not be
+       trimmed to the allowances.
+     - Specification, Decision timing and the transmit mask.
+   * - T4
+     - The rule counts FIFO reads, which a testbench at the ports cannot see,
+       and the ADC allowance and the alignment of ``tx_active`` were not in
+       the interface.
+     - minor
+     - The interface states both conditions, and the specification gives the
+       read delay in ``clk`` edges (Sample FIFO).
+     - Interface, Ports.
+

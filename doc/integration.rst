@@ -396,12 +396,13 @@ Sample bus
 
 A frame whose samples arrive with a pause of ``adc_valid`` is processed like
 any other, and its earlier samples reach the decision later by the length of
-the pause (specification, Decision timing and the transmit mask). A pause of
-more than about 24 ``clk`` cycles within one guard time (``GUARD`` cycles)
-after ``tx_active`` falls, however, lets samples of the radio's own
-transmission reach decisions after the guard has ended. The ADC side should not
-pause ``adc_valid`` in that window. Where it must, software raises ``GUARD`` by
-the longest pause.
+the pause (specification, Decision timing and the transmit mask). The ADC side
+may pause ``adc_valid`` at any time, also right after a transmission. The
+transmit mask tags the samples themselves, so frames holding samples of the
+radio's own transmission are blanked however long the pause, as long as the
+ADC holds at most 16 samples and ``tx_active`` covers every sample of the
+transmission to within one ``clk`` cycle (interface, Ports). ``GUARD`` needs
+no allowance for pauses.
 
 Resets
 ------
