@@ -7,141 +7,58 @@ the chip needs to place, connect, time and test it. Ports, registers and their
 function are in the interface specification (*DFS pulse detector interface*),
 and limits in the specification (*DFS radar pulse detector*).
 
-The notes describe release 1.2. Release 1.2's layout is run fourteenth-pass,
-built by ``make signoff`` from a clean clone of commit 0467535. The stages up
-to the extraction ran from that commit, and the ECO stage and every later stage
-from commit cc7a3d5 in the same build folder, with the earlier stages kept
-since their inputs were unchanged. The sign-off command, the own checks and the
-hand-off views ran on that build folder from the release commit. Layout figures
-are taken from the final layout by ``make report-integration``, one report for
-each corner, and each table below names the run it comes from. The slack, power
-and IR drop are the sign-off command's, the macro clock lead comes from that
-run's final summary, and the scan, BIST, four-state and EM results from the own
-checks on its final netlist and grid.
+The notes describe release 1.3. Its layout is run fifteenth-pass, built by
+``make flow-layout`` from a clean clone of commit ead4ab3. ``make signoff``
+then ran from a clean clone of commit 84cc112 on the same build folder. That
+commit differs from ead4ab3 only in documents, so every flow stage was kept,
+and the sign-off command, the own checks, the hand-off views and the gating
+proofs ran in that build folder. Layout figures are taken from the final layout
+by ``make report-integration``, one report for each corner, and each table
+below names the run it comes from. The slack, power and IR drop are the
+sign-off command's, the macro clock lead comes from that run's final summary,
+and the scan, BIST, four-state and EM results from the own checks on its final
+netlist and grid.
 
-Release 1.2 is signed off on that layout: ``signoff run --record`` and
+Release 1.3 is signed off on that layout: ``signoff run --record`` and
 ``signoff run --release`` both gave SIGNOFF PASS, and every own check passed
-(record of run fourteenth-pass).
+(record of run fifteenth-pass).
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.2 keeps the ports, the register map and the port budgets of release
-1.1. Each noise floor keeps 19 fraction bits, the decisions read the sums of the
-floors cut to integers once, and a pulse at or above a lowered ``MAX_WIDTH`` is
-discarded (specification, Release 1.2 fixes). The block also carries the RTL
-changes of the speed grade and still runs at 115 MHz (specification, Speed grade
-changes). With the wider floors, run fourteenth-pass holds 1,173,873 um2 of
-standard cells against 1,118,750 um2 in run tenth-pass, so the L returns to
-release 1.0's outline of 245 row pairs to stay at 53% utilization
-(specification, Floorplan). The notch grows back with it, and every pin and tap
-moves with the edges of its face.
+Release 1.3 changes the transmit mask. It now tags the FIFO reads of the
+radio's own samples, counted in reads and not in cycles, so a frame that holds
+such a sample is blanked however long ``adc_valid`` pauses (specification,
+Decision timing and the transmit mask). The count starts full after a core
+reset (specification, Resets). ``GUARD`` keeps its reset value. What the mask
+needs from the ADC and from ``tx_active`` is given in the interface
+specification (Ports) and under Sample bus below.
 
-The ``clk`` tree is now built by the flow's own tree stage (specification,
-Clock tree), and its mean insertion delay is about a third shorter. The timing
-models and the hand-off SDC are written in mode ``mbist`` in place of ``func``,
-so the models carry the arcs of ``mbist_en``.
+The ports, the register map, the port budgets and the outline are those of
+release 1.2. The RTL change adds 51 registers, one clock gate and one internal
+signal in ``band_detect``, and the block was placed and routed again:
 
 =============================== ======================== ========================
-Figure                          Release 1.1              Release 1.2
-                                (run tenth-pass)         (run fourteenth-pass)
+Figure                          Release 1.2              Release 1.3
+                                (run fourteenth-pass)    (run fifteenth-pass)
 =============================== ======================== ========================
-die bounding box                2997.12 x 1905.12 um     3033.60 x 1927.80 um
-die L                           4,371,104 um2            4,475,916 um2
-inner corner of the die         1533.60, 990.36 um       1551.84, 1001.70 um
-notch                           1463.52 x 914.76 um      1481.76 x 926.10 um
-power at the workload           47.6 mW (clock 13.1)     46.3 mW (clock 10.4)
-mean ``clk`` insertion, slow    3.019 ns                 1.963 ns
-mean ``clk`` insertion, fast    1.316 ns                 0.859 ns
+standard cells                  1,173,873 um2            1,184,990 um2
+utilization of the L core       53.0%                    53.3%
+power at the workload           46.3 mW (clock 10.4)     46.6 mW (clock 10.4)
+mean ``clk`` insertion, slow    1.963 ns                 1.972 ns
+mean ``clk`` insertion, fast    0.859 ns                 0.864 ns
+worst setup slack, slow         +0.1701 ns               +0.0825 ns
+worst hold slack, fast          +0.0930 ns               +0.0730 ns
 =============================== ======================== ========================
 
 The power is the sign-off command's at the peak workload with ``clk`` at
 115 MHz, in both releases.
 
-No pin changed its face, layer, direction or shape, and no port was added or
-removed. The abstract of release 1.1 was not kept, so one was rebuilt from the
-pin and tap tables of release 1.1's notes, with the bits of each port at its
-pitch, and compared with the hand-off abstract of run fourteenth-pass by
-``make report-pin-moves``, pin centre against pin centre (131 signal ports and
-10 taps, no mismatch). Every pin and tap of release 1.2 is exactly where it was
-in release 1.0, so each move below is the move from release 1.0 to 1.1
-reversed. The move is along the face, so it is in y on the west faces and in x
-on the south face. A bus gives bit 0 and then its highest bit, and the bits
-between move in proportion. The pitch rises from 25.20 to 25.62 um on the
-sample bus, from 4.80 to 5.28 um on the register port and from 45.36 to
-46.20 um on the test pins.
-
-Sample bus, on the west face of the notch. The face moves east from
-x = 1533.60 to x = 1551.84 um, so every pin also moves by +18.24 um in x:
-
-============= ==== ======================= ======================= ==================
-Port          Pins Old y (um)              New y (um)              Move (um)
-============= ==== ======================= ======================= ==================
-adc_clk       1    1120.14                 1131.90                 +11.76
-adc_i[11:0]   12   1145.34 to 1422.54      1157.52 to 1439.34      +12.18 to +16.80
-adc_q[11:0]   12   1447.74 to 1724.94      1464.96 to 1746.78      +17.22 to +21.84
-adc_rst_n     1    1750.14                 1772.40                 +22.26
-adc_valid     1    1775.34                 1798.02                 +22.68
-============= ==== ======================= ======================= ==================
-
-Register port, on the south face (y = 0):
-
-=============== ==== ======================= ======================= ==================
-Port            Pins Old x (um)              New x (um)              Move (um)
-=============== ==== ======================= ======================= ==================
-clk             1    778.56                  777.12                  -1.44
-irq             1    783.36                  782.40                  -0.96
-reg_ack         1    788.16                  787.68                  -0.48
-reg_addr[11:0]  12   792.96 to 845.76        792.96 to 851.04        0.00 to +5.28
-reg_rdata[31:0] 32   850.56 to 999.36        856.32 to 1020.00       +5.76 to +20.64
-reg_req         1    1004.16                 1025.28                 +21.12
-reg_wdata[31:0] 32   1008.96 to 1157.76      1030.56 to 1194.24      +21.60 to +36.48
-reg_write       1    1162.56                 1199.52                 +36.96
-rst_n           1    1167.36                 1204.80                 +37.44
-tx_active       1    1172.16                 1210.08                 +37.92
-=============== ==== ======================= ======================= ==================
-
-Test, on the west face (x = 0):
-
-============= ==== ======================= ======================= ==================
-Port          Pins Old y (um)              New y (um)              Move (um)
-============= ==== ======================= ======================= ==================
-mbist_done    1    813.12                  816.06                  +2.94
-mbist_en      1    858.48                  862.26                  +3.78
-mbist_fail    1    903.84                  908.46                  +4.62
-scan_en       1    949.20                  954.66                  +5.46
-scan_in[7:0]  8    994.56 to 1312.08       1000.86 to 1324.26      +6.30 to +12.18
-scan_out[7:0] 8    1357.44 to 1674.96      1370.46 to 1693.86      +13.02 to +18.90
-test_mode     1    1720.32                 1740.06                 +19.74
-============= ==== ======================= ======================= ==================
-
-Supply taps keep their size of 20.00 x 5.54 um. The centres are 2.77 um in from
-the edge on both releases:
-
-==== ===== === ================= ================= =========
-Net  Face  Tap Old centre (um)   New centre (um)   Move (um)
-==== ===== === ================= ================= =========
-VDD  west  1   y = 413.80        y = 417.80        +4.00
-VDD  west  2   y = 852.80        y = 862.80        +10.00
-VDD  west  3   y = 1511.80       y = 1529.80       +18.00
-VDD  south 1   x = 1216.04       x = 1230.04       +14.00
-VDD  south 2   x = 2387.04       x = 2416.04       +29.00
-VSS  west  1   y = 454.80        y = 458.80        +4.00
-VSS  west  2   y = 893.80        y = 903.80        +10.00
-VSS  west  3   y = 1552.80       y = 1570.80       +18.00
-VSS  south 1   x = 1257.04       x = 1271.04       +14.00
-VSS  south 2   x = 2428.04       x = 2457.04       +29.00
-==== ===== === ================= ================= =========
-
-By face:
-
-============ ==== ==== ========================= ==============
-Face         Pins Taps Move along the face (um)  Move across
-============ ==== ==== ========================= ==============
-west         21   6    +2.94 to +19.74           none
-south        83   4    -1.44 to +37.92           none
-notch west   27   0    +11.76 to +22.68          +18.24 in x
-============ ==== ==== ========================= ==============
+``make report-pin-moves`` compared the hand-off abstract of run fifteenth-pass
+with that of run fourteenth-pass, pin centre against pin centre. The size, the
+inner corner and the notch are the same, and none of the 131 signal ports and
+10 supply taps moved (0.000 um on every face, 0 errors). A chip floorplan made
+for release 1.2 takes release 1.3 unchanged.
 
 Outline
 -------
@@ -154,7 +71,7 @@ utilization (specification, Floorplan). The die is the same L grown by 37.80 um
 west faces, the notch faces included. The margin holds the power ring. The die
 is the six-corner polygon, and its notch is the size of the core's.
 
-Run fourteenth-pass:
+Run fifteenth-pass:
 
 ======================== ======================= =======================
 Corner                   Die (um)                Core (um)
@@ -168,7 +85,7 @@ northwest                0.00, 1927.80           35.04, 1890.00
 ======================== ======================= =======================
 
 ========================= =======================================
-Figure                    Run fourteenth-pass
+Figure                    Run fifteenth-pass
 ========================= =======================================
 die bounding box          3033.60 x 1927.80 um (5,848,174 um2)
 die L                     4,475,916 um2
@@ -176,7 +93,7 @@ core box                  2963.52 x 1852.20 um
 core L                    4,116,774 um2
 notch                     1551.84, 1001.70 to 3033.60, 1927.80
                           (1481.76 x 926.10 um)
-utilization               53.0% (cells and macros over the core L)
+utilization               53.3% (cells and macros over the core L)
 ========================= =======================================
 
 The abstract has no ORIGIN statement and writes ``FOREIGN dfs_detector 0 0``
@@ -188,12 +105,12 @@ orientation moves the notch and the pins with it.
 Keep-outs and layers
 --------------------
 
-Nothing of the block is drawn in the notch on any layer. In run fourteenth-pass
+Nothing of the block is drawn in the notch on any layer. In run fifteenth-pass
 the database holds no wire, grid shape or instance there. The ADC and the chip's
 own routing can use the notch freely.
 
 Over the L the block uses every routing layer, and the abstract obstructs all
-of them.
+of them (run fifteenth-pass):
 
 ============ ============================================== ===================
 Layer        Inside the block                               Abstract
@@ -209,7 +126,7 @@ TopMetal2    grid ring, straps and supply taps              obstructed over L
 
 Each layer's obstruction is the L as two rectangles, the full-width south part
 up to y = 1001.70 um and the west part above it up to x = 1551.84 um (run
-fourteenth-pass). The OVERLAP layer carries the same two rectangles, so a tool
+fifteenth-pass). The OVERLAP layer carries the same two rectangles, so a tool
 that reads the abstract sees the notch free. TopMetal1 and TopMetal2 hold only
 the ring and straps, so a chip route over the block on them is possible, but it
 must be checked against the GDS, since the abstract does not show where the
@@ -223,7 +140,7 @@ on Metal3 on vertical faces and on Metal2 on the south face. The tables give
 the span of each port along its face (y on the vertical faces, x on the south
 face). Exact shapes are in the LEF abstract.
 
-Sample bus, run fourteenth-pass. 27 pins on the west face of the notch
+Sample bus, run fifteenth-pass. 27 pins on the west face of the notch
 (x = 1551.84 um), Metal3, pitch 25.62 um:
 
 ============ ==== ==== =========== ===========
@@ -236,7 +153,7 @@ adc_rst_n    1    in   1772.40     1772.40
 adc_valid    1    in   1798.02     1798.02
 ============ ==== ==== =========== ===========
 
-Register port, run fourteenth-pass. 83 pins on the south face (y = 0), Metal2,
+Register port, run fifteenth-pass. 83 pins on the south face (y = 0), Metal2,
 pitch 5.28 um:
 
 ============ ==== ==== =========== ===========
@@ -254,7 +171,7 @@ rst_n        1    in   1204.80     1204.80
 tx_active    1    in   1210.08     1210.08
 ============ ==== ==== =========== ===========
 
-Test, run fourteenth-pass. 21 pins on the west face (x = 0), Metal3, pitch
+Test, run fifteenth-pass. 21 pins on the west face (x = 0), Metal3, pitch
 46.20 um:
 
 ============ ==== ==== =========== ===========
@@ -277,35 +194,36 @@ Supply taps
 
 Supply enters at five TopMetal2 taps per rail, three on the west face and two
 on the south face, none on the notch (specification, Supply grid). Each tap is
-a pin of 20.00 x 5.54 um on the die edge. The currents are those of the
-sign-off IR run, a static analysis at the power of the peak workload (46.3 mW
-at 1.2 V, so 38.58 mA per rail). A tap's current is the sum of the currents
-leaving its pin shape into the grid. The taps of each rail add up to the rail's
-total within 0.07%. No transient analysis was run, so the peak current of a tap
-within a cycle is not known.
+a pin of 20.00 x 5.54 um on the die edge, its centre 2.77 um in from the edge.
+The currents are those of the sign-off IR run, a static analysis at the power
+of the peak workload, which its log gives as 46.5 mW at 1.2 V, so 38.75 mA per
+rail. A tap's current is the sum of the currents leaving its pin shape into the
+grid. The taps of each rail add up to the log's total within 0.08%. No
+transient analysis was run, so the peak current of a tap within a cycle is not
+known.
 
-Run fourteenth-pass:
+Run fifteenth-pass:
 
 ==== ===== ================================= ============ =======
 Net  Face  Pin box (um)                      Current (mA) Share
 ==== ===== ================================= ============ =======
-VDD  south 2406.04, 0.00 to 2426.04, 5.54    8.35         21.7%
-VDD  south 1220.04, 0.00 to 1240.04, 5.54    6.56         17.0%
-VDD  west  0.00, 1519.80 to 5.54, 1539.80    9.36         24.3%
-VDD  west  0.00, 852.80 to 5.54, 872.80      7.80         20.2%
-VDD  west  0.00, 407.80 to 5.54, 427.80      6.49         16.8%
-VSS  south 2447.04, 0.00 to 2467.04, 5.54    8.43         21.9%
-VSS  south 1261.04, 0.00 to 1281.04, 5.54    6.89         17.9%
-VSS  west  0.00, 1560.80 to 5.54, 1580.80    9.00         23.3%
-VSS  west  0.00, 893.80 to 5.54, 913.80      7.59         19.7%
-VSS  west  0.00, 448.80 to 5.54, 468.80      6.65         17.3%
+VDD  south 2406.04, 0.00 to 2426.04, 5.54    8.32         21.4%
+VDD  south 1220.04, 0.00 to 1240.04, 5.54    6.50         16.8%
+VDD  west  0.00, 1519.80 to 5.54, 1539.80    9.33         24.1%
+VDD  west  0.00, 852.80 to 5.54, 872.80      8.02         20.7%
+VDD  west  0.00, 407.80 to 5.54, 427.80      6.61         17.1%
+VSS  south 2447.04, 0.00 to 2467.04, 5.54    8.39         21.6%
+VSS  south 1261.04, 0.00 to 1281.04, 5.54    6.83         17.6%
+VSS  west  0.00, 1560.80 to 5.54, 1580.80    8.98         23.1%
+VSS  west  0.00, 893.80 to 5.54, 913.80      7.80         20.1%
+VSS  west  0.00, 448.80 to 5.54, 468.80      6.78         17.5%
 ==== ===== ================================= ============ =======
 
-In run fourteenth-pass the static drop was 3.25 mV (0.271%) on VDD and 3.09 mV
-(0.258%) on VSS, against the 1.6% of the specification (Budgets), with the taps
+In run fifteenth-pass the static drop was 3.18 mV (0.265%) on VDD and 2.94 mV
+(0.245%) on VSS, against the 1.6% of the specification (Budgets), with the taps
 held at the ideal supply. The chip's own drop up to the taps adds to it.
 Electromigration was checked on the same currents scaled by 1.25. The worst
-segment is a VDD Metal1 rail at 0.421 of its limit, at (1977.80, 797.58) um. No
+segment is a VSS Metal1 rail at 0.439 of its limit, at (496.53, 1542.24) um. No
 tap trunk is above 0.104 of its limit and no tap via array above 0.150.
 
 Clock insertion delay
@@ -320,29 +238,29 @@ of the L and a clock gate or a head buffer of about the gate's delay
 register clock pins in mode ``mbist``, whose clocks are those of ``func``, with
 the port undriven as in the timing models, at the middle of the early and late
 arrival with the 5% derates. Clock gates and macros are left out. Every net of
-both trees is timed with its extracted parasitics (2,568 nets of ``clk`` and 50
+both trees is timed with its extracted parasitics (2,448 nets of ``clk`` and 52
 of ``adc_clk``).
 
-Run fourteenth-pass, in ns:
+Run fifteenth-pass, in ns:
 
 ======== ====== ========= ====== ====== ====== ======
 Clock    Corner Registers Min    Mean   Max    Spread
 ======== ====== ========= ====== ====== ====== ======
-clk      slow   7,493     1.801  1.963  2.103  0.302
-adc_clk  slow   218       0.430  0.503  0.615  0.185
-clk      fast   7,493     0.781  0.859  0.922  0.141
-adc_clk  fast   218       0.190  0.228  0.277  0.087
+clk      slow   7,544     1.736  1.972  2.127  0.391
+adc_clk  slow   218       0.424  0.514  0.606  0.183
+clk      fast   7,544     0.772  0.864  0.939  0.167
+adc_clk  fast   218       0.189  0.230  0.271  0.083
 ======== ====== ========= ====== ====== ====== ======
 
 With the clock ports driven by ``sg13g2_buf_2`` as in the constraints, the
-sign-off command reads mean arrivals of 2.059 ns (``clk``) and 0.595 ns
-(``adc_clk``) at slow, and 0.894 and 0.262 ns at fast. The port registers of
-``clk`` (134 in mode ``func``, 168 in ``mbist``) lie within 0.133 ns of its
-mean at slow, and those of ``adc_clk`` (209) within 0.112 ns.
+sign-off command reads mean arrivals of 2.068 ns (``clk``) and 0.605 ns
+(``adc_clk``) at slow, and 0.900 and 0.264 ns at fast. The port registers of
+``clk`` (141 in mode ``func``, 175 in ``mbist``) lie within 0.170 ns of its
+mean at slow, and those of ``adc_clk`` (209) within 0.092 ns.
 
-The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.56
-to 0.74 ns at the slow corner and 0.25 to 0.32 ns at the fast one (final
-summary of run fourteenth-pass).
+The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.57
+to 0.81 ns at the slow corner and 0.25 to 0.35 ns at the fast one (final
+summary of run fifteenth-pass).
 
 Port budgets
 ------------
@@ -383,13 +301,23 @@ scan_in[7], scan_out[7]                       adc_clk  4.3       4.3
 * Clock uncertainty is 0.26 ns for setup and 0.05 ns for hold, and the derates
   are 5% early and late on cells and nets.
 
-In run fourteenth-pass the block meets these budgets in modes ``func`` and
-``mbist``, as the sign-off command times it. The worst setup slack is
-+0.1701 ns at the slow corner and the worst hold slack +0.0930 ns at the fast
-corner, both on internal paths, and the outputs keep at least +2.125 ns of
-setup (``mbist_done``, slow) and +0.113 ns of hold (``reg_rdata[4]``, fast).
-The flow's own final report reads +0.170 ns and +0.093 ns at the same two
-endpoints.
+In run fifteenth-pass the block meets these budgets in every mode, as the
+sign-off command times it. The worst setup path ends at
+``u_band.inband_floor_q[30]`` and the worst hold path at a BIST data pin of the
+log macro ``u_log.u_sram_lo``. The worst outputs are ``mbist_done`` for setup
+and ``reg_rdata[6]`` for hold. The flow's own final report reads +0.082 ns and
++0.073 ns at the same two internal endpoints.
+
+Run fifteenth-pass, worst slack in ns:
+
+======== ============ ============ ============== ==============
+Mode     Setup, slow  Hold, fast   Output setup,  Output hold,
+                                   slow           fast
+======== ============ ============ ============== ==============
+func     +0.0825      +0.0730      +2.166         +0.110
+mbist    +0.0825      +0.0730      +2.166         +0.110
+shift    +3.152       +0.0730      +21.771        +0.110
+======== ============ ============ ============== ==============
 
 Sample bus
 ----------
@@ -419,6 +347,9 @@ Both resets are asynchronous and active low (specification, Resets).
 * After ``rst_n`` rises the core leaves reset on the second ``clk`` edge, then
   clears the histogram (512 cycles). The register port gives no acknowledge
   while the core is in reset.
+* ``tx_active`` is not seen during a core reset, so the first 25 FIFO reads
+  after ``rst_n`` rises are tagged as the radio's own samples, and the frames
+  that hold them are blanked (specification, Resets).
 * Samples are taken from the third ``adc_clk`` edge after either reset rises.
 * With ``test_mode`` at 1 the reset synchronizers pass the port directly.
 
@@ -443,15 +374,15 @@ that chain's own shift clock (Port budgets).
   ``scan_out[c]``. Chain 7 holds the ``adc_clk`` registers and chains 0 to 6
   share the ``clk`` registers. Each chain holds registers of one clock only, so
   there are no lockup latches, and each clock shifts from its own port.
-* In run fourteenth-pass the chains are 1,070 flops long (chains 0, 1, 3 and
-  5), 1,071 (2, 4 and 6) and 218 (7). On the final netlist every chain shifted
-  2,278 cycles at 25 MHz with no mismatch and no unknown bit.
+* In run fifteenth-pass the chains are 1,077 flops long (chains 0 and 3),
+  1,078 (1, 2, 4, 5 and 6) and 218 (7). On the final netlist every chain
+  shifted 2,292 cycles at 25 MHz with no mismatch and no unknown bit.
 * Clock gates take ``scan_en`` on SCE, so they are open during shift.
 * In functional operation the chip must hold ``test_mode``, ``scan_en`` and
   ``mbist_en`` low.
 * In functional mode each ``scan_out`` follows the last flop of its chain, a
   data register that can be unknown in a four-state simulation. The four-state
-  check of run fourteenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
+  check of run fifteenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
   and ``mbist_fail``, and none was unknown after reset. Which ``scan_out`` bits
   are unknown with this layout's chains was not measured. A chip-level gate
   simulation should therefore leave every ``scan_out`` out in functional mode.
@@ -480,7 +411,7 @@ The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
 
 * ``clk`` runs at 115 MHz, with ``scan_en`` and ``test_mode`` low and
   ``rst_n`` released.
-* In run fourteenth-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
+* In run fifteenth-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
   ``mbist_en`` (about 160 us), with ``mbist_fail`` low and no fail bit set, in
   the MBIST check on the final netlist. The March takes 3 x 512 x 12 = 18,432
   of them.
@@ -513,7 +444,7 @@ File                        View                                  Use
 ``dfs_detector.sdc``        constraints of mode mbist             flat timing, the block's own constraints
 =========================== ===================================== =========================================
 
-The abstract of run fourteenth-pass was read back against the final database.
+The abstract of run fifteenth-pass was read back against the final database.
 Its L, its obstructions (OVERLAP and the seven routing layers, none in the
 notch), its 131 signal pins and its ten TopMetal2 taps all match.
 
@@ -534,10 +465,10 @@ Timing models
 * The Liberty area is not the area of the L. The outline is taken from the
   abstract.
 
-In run fourteenth-pass each model was timed against the block at its own
+In run fifteenth-pass each model was timed against the block at its own
 corner, port group by port group (sample bus, register inputs, ``tx_active``,
 register outputs and ``irq``, both checks of each). Every group agreed within
-0.001 ns, against tolerances of 0.020 to 0.057 ns.
+0.001 ns, against tolerances of 0.020 to 0.060 ns.
 
 Parasitics
 ~~~~~~~~~~
@@ -546,8 +477,8 @@ The final report extracts the routed wires once with the kit's OpenRCX rules
 and cut resistances, as sign-off does, and scales the capacitance of that one
 extraction by 1.12 for the slow corner and 0.88 for the fast one, since the
 rules hold a single nominal model. Each model is timed with its own set, and
-both sets are handed off. In run fourteenth-pass the two sets hold 929.9 pF
-and 730.6 pF of wire capacitance, the figures of the sign-off command's own
+both sets are handed off. In run fifteenth-pass the two sets hold 915.0 pF
+and 718.9 pF of wire capacitance, the figures of the sign-off command's own
 extraction at the two corners.
 
 Constraints

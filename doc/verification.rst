@@ -127,24 +127,30 @@ of the pause is not caught either.
 Results
 -------
 
-Figures are from the sign-off run of release 1.2 on run fourteenth-pass's
+Figures are from the sign-off run of release 1.3 on run fifteenth-pass's
 layout.
 
 ========================== ===================================
 Figure                     Value
 ========================== ===================================
-bench runs                 12 of 12 pass, 53 s of the command's time
+bench runs                 12 of 12 pass
 dropped samples            0
 longest pulse update       43 cycles (limit 96)
-coverage                   lines 99.0%, branches 97.1% (limit 90%)
-mutants, all modules       30 of 30 caught, 1 more proved equivalent
+coverage                   lines 99.0%, branches 97.2% (limit 90%)
+mutants, all modules       30 of 30 caught, 29 by the main bench
+                           alone, 1 more proved equivalent
 mutants, control logic     20 of 20 caught, 1 more proved equivalent
-extra bench runs           11, all pass (coverage and mutants)
+extra bench runs           12, all pass (coverage and mutants)
+``bench-taps6``            2 of 2 pass
 ========================== ===================================
 
 The command set two mutants aside by rule in that run, as changing only scan
 mode or a RAM's idle pins: 10, the lost reset of ``u_floor.delta_valid_q``, and
-11. It proved mutant 99 equivalent. In one clean build of release 1.1 on a slower machine mutant 10 was counted
+12. Mutant 11 holds ``u_band.sample_read`` at 1, so the own-sample count runs
+out in cycles instead of reads. The main bench, which is locked, does not catch
+it, and ``floor_reset_tb`` does, through the frames blanked after each reset. At
+a release only the main bench counts, which then catches 29 of 30 against a bar
+of 26. The command proved mutant 99 equivalent. In one clean build of release 1.1 on a slower machine mutant 10 was counted
 as a survivor instead. No test at the ports can catch it. When a reset comes
 while ``delta_valid_q`` is 1, the mutant keeps it at 1 and a stale step runs
 after the release, but every other register of that step is reset, so it only
@@ -254,8 +260,8 @@ and on the sign-off command's output, and ``make handoff`` reads the hand-off
 views back. ``make checks-bad``, ``make check-own-bad``, ``make handoff-lef-bad``
 and ``make handoff-check-bad`` show each of them failing on a bad input from
 ``tests/cases``. ``make signoff`` runs all of them after the command, and the
-gating proofs (``make prove-gating`` with its bad case). Results are from run
-fourteenth-pass, the layout of release 1.2.
+gating proofs (``make prove-gating`` with its bad case) and ``make bench-taps6``.
+Results are from run fifteenth-pass, the layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +272,7 @@ fourteenth-pass, the layout of release 1.2.
    * - ``check-scan``
      - shifts a pattern through all eight chains with ``test_mode`` and
        ``scan_en`` high
-     - pass, chains of 1,070 (0, 1, 3, 5), 1,071 (2, 4, 6) and 218 shift
+     - pass, chains of 1,077 (0, 3), 1,078 (1, 2, 4, 5, 6) and 218 shift
        exactly; swapped scan inputs are caught
    * - ``check-mbist``
      - runs MBIST and reads ``MBIST_STATUS``
@@ -281,35 +287,34 @@ fourteenth-pass, the layout of release 1.2.
        1.25 times the current, against 70% of half the LEF DC limit; the worst
        strap of each grid layer, rail, via array of each cut layer and net, with
        its position and whether it lies in the dense band at the inner corner
-     - pass, worst 0.421 of the limit on a VDD Metal1 rail at (1977.80,
-       797.58), inside the dense band; an over-limit rail and an unreadable line
-       are caught
+     - pass, worst 0.439 of the limit on a VSS Metal1 rail at (496.53,
+       1542.24), outside the dense band; an over-limit rail and an unreadable
+       line are caught
    * - ``check-clock-width``
      - every clock net whose loads are all clock buffers or clock gates (the
        tree stage's own choice) carries the rule and is routed at twice the
        layer width or more, except within 2.5 um of its
        pins, where the router tapers it; a segment that the taper regions of
        two pins cover together counts as taper
-     - pass, 902 nets, 97 of them into clock gates, tapers at most 2.04 um
+     - pass, 849 nets, 98 of them into clock gates, tapers at most 2.04 um
        from a pin; a narrowed trunk segment and a narrowed net into a gate are
        caught
    * - ``check-utilization``
      - (standard cells + macros) / L core on the routed layout, held to 53%
        within 0.5 points
-     - pass, 53.03%; extra and missing cells are caught
+     - pass, 53.30%; extra and missing cells are caught
    * - ``check-clock-slew``
      - slew at every clock-tree pin against the SDC's clock-path limit at the
        slow, typical and fast corners, one session for each mode and corner
-     - pass, worst 0.140 ns at slow and 0.093 ns at typical on
-       ``clock_drive_buffer_215/A``, 0.071 ns at fast on
-       ``clock_trunk_buffer_19/A``, in all three modes; a slow subtree root is
-       caught at every corner
+     - pass, worst 0.158 ns at slow on ``clock_drive_buffer_268/A``, 0.103 ns
+       at typical and 0.084 ns at fast on ``clock_trunk_buffer_22/A``, in all
+       three modes; a slow subtree root is caught at every corner
    * - ``check-clock-tree``
      - at slow on the final database: mean ``clk`` register insertion at most
        2.5 ns and register spread at most 0.5 ns, no more than two balancing
        buffers (``delaybuf_*``, ``gate_delay_buffer_*``) in series on any clock
        path, and no clock net split by the ECO (``eco_clock_sibling_*``)
-     - pass, insertion 2.059 ns, spread 0.302 ns, no balancing buffer, no ECO
+     - pass, insertion 2.068 ns, spread 0.391 ns, no balancing buffer, no ECO
        sibling; it fails on release 1.1 on all four (3.117 ns, 0.922 ns,
        twelve in series, seven siblings); renamed buffers that make a chain
        and a sibling are caught
@@ -317,8 +322,8 @@ fourteenth-pass, the layout of release 1.2.
      - frees ``scan_en``, which ``shift`` holds at 1, and times its rise and
        fall into each chain from that chain's own shift clock with 16 ns in,
        setup at slow and hold at fast on the final parasitics
-     - pass, 7,805 ``clk`` and 218 ``adc_clk`` endpoints, setup +17.471 and
-       +18.833 ns, hold +0.538 and +0.582 ns; a 39 ns budget is caught
+     - pass, 7,823 ``clk`` and 218 ``adc_clk`` endpoints, setup +17.535 and
+       +19.064 ns, hold +0.561 and +0.535 ns; a 39 ns budget is caught
    * - ``handoff-lef``
      - the abstract's outline, OVERLAP and obstructions on the L, the free notch,
        pins on their faces and layers, five TopMetal2 taps a rail

@@ -339,3 +339,13 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck 0 markers
      - 1,173,873
      - ``fourteenth_pass.rst``
+   * - fifteenth-pass
+     - ead4ab3 (flow), 84cc112 (sign-off)
+     - make flow-layout and make signoff, clean checkouts; release 1.3
+     - +0.082
+     - 0.00
+     - +0.073
+     - 0
+     - main deck 0 markers
+     - 1,184,990
+     - ``fifteenth_pass.rst``

@@ -11,53 +11,45 @@ millisecond against eight programmed radar types, and a match raises `irq`. The
 core runs at 115 MHz. A register port programs the block and reads the log, and
 memory BIST, full scan and clock gating are built in.
 
-![Routed layout of the L, run fourteenth-pass](runs/layout.png)
+![Routed layout of the L, run fifteenth-pass](runs/layout.png)
 
-The picture is the routed layout of run fourteenth-pass, from which release 1.2
+The picture is the routed layout of run fifteenth-pass, from which release 1.3
 is built: the log pair in the southwest corner, the eight histogram banks in
 two rows in the south leg, the filter bank and FFT in the northwest quadrant,
 and the notch left for the ADC.
 
 ## Status
 
-**Release 1.2 is the signed-off release.** It mends five faults of the design as
-it stood after the speed-grade work and three that a review of their fixes
-found (specification, RTL freeze, Release 1.2 fixes; design review E1 to E5 and
-D1 to D8):
+**Release 1.3 is the signed-off release.** It mends one fault of release 1.2.
+When `adc_valid` paused as `tx_active` fell, the frames that held samples of our
+own transmission still kept by the ADC were decided after the guard, which is
+timed in `clk` cycles, and were logged as pulses. The transmit mask now tags
+the FIFO reads of our own samples, counted in reads and not in cycles, so it
+follows the samples through any pause and through a core reset (specification,
+Decision timing and the transmit mask; design review D3 and T1 to T4). The
+extra bench `tx_pause_tb` logs our own transmission on release 1.2's RTL and
+passes on release 1.3's at `TAPS` 3 and 6.
 
-- The noise floors keep 19 fraction bits, and the decisions read the floors
-  summed with them, so a floor follows the mean power of its bin at every
-  `FLOOR_SHIFT`, however weak the noise.
-- A pulse whose width reaches or passes `MAX_WIDTH`, lowered while it was open,
-  is discarded, whether the next frame extends or closes it.
-- The 64-cycle latency assertion holds for frames written without a pause of
-  `adc_valid`, and a paused frame is processed like any other.
-- `mbist_en` is timed at the core clock in mode `mbist`, and `scan_en`'s rise
-  and fall by the own check `check-scan-enable`.
-- The clock-width check judges every clock net into a clock gate.
+Release 1.3 keeps the ports, the register map, the port budgets, the outline,
+every pin and tap, and `clk` at 115 MHz. It carries the RTL changes and clock
+tree of the 125 MHz speed grade, which is not closed (open items).
 
-It keeps the function at the ports, the register map, the port budgets and
-`clk` at 115 MHz, and it carries the RTL changes and clock tree of the 125 MHz
-speed grade, which is not closed (open items). The floors take about 33,000 um2
-more cells, so the outline goes back to release 1.0's L (specification,
-Floorplan), and every pin and tap moves against release 1.1 (integration notes).
-
-Its layout is run fourteenth-pass: `make signoff` from a clean clone of commit
-0467535 through the extraction of the first route, then from commit cc7a3d5
-(a new ECO rule) from the ECO stage on, in the same build folder. The sign-off
-command, the own checks, the hand-off views and the gating proofs then ran from
-the release commit on that build folder, whose constraints differ from the
-layout's only in `shift.sdc`, which no flow stage reads (record
-`runs/fourteenth_pass.rst`). On that layout `signoff run --record` gave
-`SIGNOFF PASS dfs_detector: 29 passed` and wrote `runs/signoff.csv`, `signoff
-run --release` gave `SIGNOFF PASS dfs_detector: 30 passed`, and every own check
-passed (9 of 9). No clean build of the release commit was run.
+Its layout is run fifteenth-pass: `make flow-layout` from a clean clone of
+commit ead4ab3, then `make signoff` from a clean clone of commit 84cc112 on the
+same build folder, which differs from ead4ab3 only in documents, so every flow
+stage was kept (record `runs/fifteenth_pass.rst`). On that layout `signoff run
+--record` gave `SIGNOFF PASS dfs_detector: 29 passed` and wrote
+`runs/signoff.csv`, `signoff run --release` gave `SIGNOFF PASS dfs_detector: 30
+passed`, and every own check passed (10 of 10). No clean build of the release
+commit was run, since it differs from 84cc112 only in documents and the
+record.
 
 | Release | Tag | Commit of the tag | Layout run | Flow inputs of the layout |
 |---|---|---|---|---|
 | 1.0 | `release-1.0` | 958b082 | seventh-pass | 9d861c8 |
 | 1.1 | `release-1.1` | b6bbe04 | tenth-pass, eleventh-pass | 9b496e0 |
 | 1.2 | `release-1.2` | b5e742f | fourteenth-pass | 0467535 through the first route's extraction, cc7a3d5 from the ECO on |
+| 1.3 | `release-1.3` | the tagged commit | fifteenth-pass | ead4ab3 |
 
 A clone of `main` holds no tags unless they are fetched, so each release is
 named by its commit too. Each release stays buildable from its commit.
@@ -72,81 +64,84 @@ is part of every layout.
 
 | Item | Figure | Run or test |
 |---|---|---|
-| `scan_en` in sign-off | mode `shift` holds `scan_en` at 1: free, it reaches chain 7 from its 16 ns budget on `clk` as a crossing, and no `set_max_delay` of at most 8 ns (the locked maximum) can bound it; `check-scan-enable` times it instead (+17.471 ns setup, +0.538 ns hold) | fourteenth-pass |
+| `scan_en` in sign-off | mode `shift` holds `scan_en` at 1: free, it reaches chain 7 from its 16 ns budget on `clk` as a crossing, and no `set_max_delay` of at most 8 ns (the locked maximum) can bound it; `check-scan-enable` times it instead (+17.535 ns setup, +0.535 ns hold) | fifteenth-pass |
 | overlong state under periodic transmission | after a lasting noise rise, each blanked frame ends the overlong state, so with our own transmission every 300 us the floors never learn and a long pulse is logged every 300 us (specified behaviour, a change is a new feature) | design review D7 |
 | adjacent floors at about 1 LSB rms of noise | the adjacent floor sum is about 1.25 and `lg` of 1 equals `lg` of 0, so the adjacent decision's threshold is coarse there; `floor_noise_tb` skips its adjacent probes at that level | `floor_noise_tb` |
 | DC term of the branch sums | rounding toward minus infinity in the specified filter arithmetic puts about 2 units of power into bin 3 (7.7 against about 5.5 in the other bins at 3 LSB rms); the model does the same | `floor_noise_tb` |
 | mutant 10, the lost reset of `u_floor.delta_valid_q` | changes no port outside scan mode; set aside by rule in the release run, a survivor in some earlier runs | verification notes |
-| mutant 99, an extra write of `fft8`'s work entry 4 | no port can show it: a one-off equivalence proof of `fft8` passed, and the command proved it equivalent in the release run, but its proof did not finish in its minute in an earlier run, which counted a survivor | verification notes |
-| checks not run on release 1.2 | the kit's extra DRC rules and density (`make drc-extra`), the flow's power stage (`make flow-power`), and a clean build of the release commit | fourteenth-pass |
+| mutant 11, `u_band.sample_read` stuck at 1 | the tags then run out in cycles instead of reads; the locked bench does not catch it and `floor_reset_tb` does, so at a release, where extra benches do not count, 29 of 30 are caught by the design's own bench (the bar is 26) | fifteenth-pass |
+| mutant 99, an extra write of `fft8`'s work entry 4 | no port can show it: a one-off equivalence proof of `fft8` passed, and the command proved it equivalent in the release runs of 1.2 and 1.3, but its proof did not finish in its minute in an earlier run, which counted a survivor | verification notes |
+| checks not run on release 1.3 | density of the kit's DRC deck, and a clean build of the release commit (which differs from 84cc112 only in documents and the record) | fifteenth-pass |
+| what `tx_pause_tb` cannot catch | one kind of pause only, a FIFO that never fills, and a tag count several reads short of 25 or one frame short, since the filter's outer taps pass too little of the last own samples; the model's mask check holds the rule | verification notes |
+| tags at 125 MHz | the 25 tagged reads reach up to 7 cycles past the reset `GUARD` at `TAPS` 6 and can blank one frame with no own sample; `58 + 25 x TAPS` avoids it | design review T1 |
+| macro clock lead of bank 0 | 0.81 ns at slow, 0.01 ns above the 0.5 to 0.8 ns that the clock tree aims at; every macro path meets setup and hold | fifteenth-pass |
 | 125 MHz speed grade | deferred; its RTL changes are carried, and its last whole pass missed setup by 0.234 ns on three register read data bits at 8.0 ns | twelfth-pass, skew-trial |
 | locked `tones` case at 125 MHz | its transmit window is placed in 115 MHz cycles; `tones_125` carries it at 8.0 ns | verification notes |
 | decision latency padding | one finishing stage of `band_detect` is spare, so a stage added to `fft8`, `bin_power` or `band_detect` may take one cycle at most | specification, Decision timing |
 | databases of two clean builds | release 1.1's two builds differed in the pin access data of 96 antenna diodes; the DEF was equal, and the GDS differed only in KLayout's dates, which the stream stage no longer writes | tenth-pass, eleventh-pass |
 | open items of release 1.1 | insertion and spread, the ECO's clock splits, the hold cells kept and its hand-off SDC's reference register stand in the README of commit b6bbe04 | tenth-pass, hold-probe |
 
-## Release 1.2 against release 1.1
+## Release 1.3 against release 1.2
 
-Release 1.1 is run tenth-pass (commit 9b496e0), release 1.2 run
-fourteenth-pass. Figures are the sign-off command's unless the row names an own
-check or the flow report. Insertion is the mean `clk` register arrival, and the
-spread its range.
+Release 1.2 is run fourteenth-pass, release 1.3 run fifteenth-pass. Figures are
+the sign-off command's unless the row names an own check or the flow report.
+Insertion is the mean `clk` register arrival, and the spread its range.
 
-| Figure | Target | Release 1.1 (tenth-pass) | Release 1.2 (fourteenth-pass) |
+| Figure | Target | Release 1.2 (fourteenth-pass) | Release 1.3 (fifteenth-pass) |
 |---|---|---|---|
-| `clk` period | 8.695 ns | 8.695 ns | 8.695 ns |
-| setup at slow | met | +0.097 ns | +0.170 ns |
-| hold at fast | met | +0.075 ns | +0.093 ns |
-| `mbist_en` in mode `mbist` (flow's final parasitics) | 4.3 ns budget | not timed | setup +1.493 ns, hold +0.196 ns, 37 endpoints |
-| power at the workload | at most 54 mW (goal) | 47.6 mW | 46.3 mW |
-| clock network power | at most 15 mW (goal) | 13.1 mW | 10.4 mW |
-| `clk` insertion and spread at slow (own check) | at most 2.5 ns and 0.5 ns | 3.117 ns, 0.922 ns | 2.059 ns, 0.302 ns |
-| `clk` insertion and spread at fast (flow report) | | 1.351 ns, 0.362 ns | 0.894 ns, 0.141 ns |
-| balancing buffers in series (own check) | at most 2 | 12 | 0 |
-| clock nets split by the ECO (own check) | none | 7 | 0 |
-| hold cells (tree stage and global route) | | 795 | 390 |
-| decap cells | | none | 49,186, 1,633 pF |
-| static IR drop | at most 1.6% | 0.306% | 0.271% |
-| supply EM at 1.25 x peak (own check) | under 1.0 of the derated limit | 0.544 | 0.421 |
-| clock-path slew at slow (own check) | at most 0.2 ns | 0.168 ns | 0.140 ns |
-| utilization of the routed L (own check) | 52.5 to 53.5% | 52.98% | 53.03% |
-| cells, routed | | 1,118,750 um2 | 1,173,873 um2 |
-| die box | at most 5,870,000 um2 | 5,709,873 um2 | 5,848,174 um2 (release 1.0's outline) |
+| our own transmission logged after a 1 us pause (`tx_pause_tb`) | never | in the first period of every run | never (48 transmissions at `TAPS` 3, 48 at `TAPS` 6) |
+| setup at slow | met | +0.170 ns | +0.082 ns |
+| hold at fast | met | +0.093 ns | +0.073 ns |
+| `mbist_en` in mode `mbist` (flow's final parasitics) | 4.3 ns budget | setup +1.493 ns, hold +0.196 ns, 37 endpoints | setup +1.435 ns, hold +0.214 ns, 37 endpoints |
+| power at the workload | at most 54 mW (goal) | 46.3 mW | 46.6 mW |
+| clock network power | at most 15 mW (goal) | 10.4 mW | 10.4 mW |
+| `clk` insertion and spread at slow (own check) | at most 2.5 ns and 0.5 ns | 2.059 ns, 0.302 ns | 2.068 ns, 0.391 ns |
+| `clk` insertion and spread at fast (flow report) | | 0.894 ns, 0.141 ns | 0.900 ns, 0.167 ns |
+| balancing buffers in series, ECO clock splits (own check) | at most 2, none | 0, 0 | 0, 0 |
+| hold cells (tree stage and global route) | | 390 | 515 |
+| decap cells | | 49,186, 1,633 pF | 48,454, 1,606 pF |
+| static IR drop | at most 1.6% | 0.271% | 0.265% |
+| supply EM at 1.25 x peak (own check) | under 1.0 of the derated limit | 0.421 | 0.439 |
+| clock-path slew at slow (own check) | at most 0.2 ns | 0.140 ns | 0.158 ns |
+| utilization of the routed L (own check) | 52.5 to 53.5% | 53.03% | 53.30% |
+| cells, routed | | 1,173,873 um2 | 1,184,990 um2 |
+| registers | | 7,711 | 7,762 |
+| die box | at most 5,870,000 um2 | 5,848,174 um2 | 5,848,174 um2 |
 
-Release 1.0 (run seventh-pass) drew 71.7 mW, 27.8 mW of it clock, with a
-`clk` insertion of 2.380 ns and a spread of 0.843 ns at slow.
+Release 1.1 (run tenth-pass) drew 47.6 mW, 13.1 mW of it clock, and release
+1.0 (run seventh-pass) 71.7 mW, 27.8 mW of it clock.
 
 ## Targets and measured results
 
-Every figure is from run fourteenth-pass (release 1.2), from the sign-off
+Every figure is from run fifteenth-pass (release 1.3), from the sign-off
 command unless the row names an own check.
 
 | Target (specification) | Measured |
 |---|---|
-| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.170 ns; every mode and corner passes |
-| hold at slow and fast, 50 ps uncertainty | +0.093 ns at fast, +0.154 ns at typical |
-| ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings (271), constrained and exceptions pass; the resets are timed by the maximum delay alone |
-| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | chains of 1,070 (0, 1, 3, 5), 1,071 (2, 4, 6) and 218 shift exactly on the final netlist (own check); `scan_en` into every chain +17.471 ns setup, +0.538 ns hold (own check) |
-| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns, test ports 4.3 ns | sdc and constrained pass in every mode; `mbist_en` timed in `mbist`; port skew 0.133 ns (clk, at most 0.5) |
+| core clock 115 MHz, setup at slow 1.08 V 125 C | +0.082 ns; every mode and corner passes |
+| hold at slow and fast, 50 ps uncertainty | +0.073 ns at fast, +0.144 ns at typical |
+| ADC clock 40 MHz asynchronous, crossings bounded at 8 ns | crossings (295), constrained and exceptions pass; the resets are timed by the maximum delay alone |
+| scan shift 25 MHz, 8 chains, chain 7 on adc_clk | chains of 1,077 (0, 3), 1,078 (1, 2, 4, 5, 6) and 218 shift exactly on the final netlist (own check); `scan_en` into every chain +17.535 ns setup, +0.535 ns hold (own check) |
+| port budgets: ADC 9 ns, register port 4.3 ns, tx_active 3.9 ns, irq 4.3 ns, test ports 4.3 ns | sdc and constrained pass in every mode; `mbist_en` timed in `mbist`; port skew 0.170 ns (clk, at most 0.5) |
 | modes func, shift, mbist | timed in all three at slow, typical and fast |
 | die box at most 5,870,000 um2 | 5,848,174 um2 (3033.60 x 1927.80 um), goal passes |
-| power at the peak workload at most 54 mW, clock at most 15 mW | 46.3 mW, 10.4 mW of it clock (goals pass) |
+| power at the peak workload at most 54 mW, clock at most 15 mW | 46.6 mW, 10.4 mW of it clock (goals pass) |
 | routing, antennas, placement, grid, macros, LVS | all pass; router violations 0, antenna violations 0 |
-| DRC (kit deck, no waiver) | main deck (590 rules) 0 markers; the extra rules and density were not run on this layout |
-| utilization 53% of the routed L (held to 52.5 to 53.5%) | 53.03% (cells 1,173,873 um2, macros 1,009,153 um2, L core 4,116,774 um2), own check |
+| DRC (kit deck, no waiver) | main deck (590 rules) 0 markers; with the extra rules (862 rules, `make drc-extra`) 0 markers; density not run |
+| utilization 53% of the routed L (held to 52.5 to 53.5%) | 53.30% (cells 1,184,990 um2, macros 1,009,153 um2, L core 4,116,774 um2), own check |
 | signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes |
-| static IR drop 1.6% per rail at the peak workload | 0.271%, 3.25 mV worst (VDD at (2168.6, 797.1), VSS 3.09 mV) |
-| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.421 of the limit, a VDD Metal1 rail at (1977.80, 797.58); worst strap Metal5 0.253 at (1280.72, 44.70); worst via arrays 0.150 (TopVia2) at (2457.04, 2.77) (own check) |
-| clock nets above the leaf buffers at double width | 902 nets with the rule, 97 of them into clock gates, 0 narrow segments away from the pins, tapers at most 2.04 um from a pin (own check) |
-| clock-pin slew 150 ps at typical | 80.6 ps, 0 of 7,711 pins over |
-| clock-path slew 0.2 ns (SDC) at every corner and mode | worst 0.140 ns at slow, `clock_drive_buffer_215/A` (own check) |
+| static IR drop 1.6% per rail at the peak workload | 0.265%, 3.18 mV worst (VDD at (2634.0, 449.3), VSS 2.94 mV) |
+| supply EM under 70% of half the LEF limit at 1.25 x peak current | worst 0.439 of the limit, a VSS Metal1 rail at (496.53, 1542.24); worst strap Metal5 0.250 at (1280.72, 44.70); worst via arrays 0.150 (TopVia2) at (2457.04, 2.77) (own check) |
+| clock nets above the leaf buffers at double width | 849 nets with the rule, 98 of them into clock gates, 0 narrow segments away from the pins, tapers at most 2.04 um from a pin (own check) |
+| clock-pin slew 150 ps at typical | 78.3 ps, 0 of 7,762 pins over |
+| clock-path slew 0.2 ns (SDC) at every corner and mode | worst 0.158 ns at slow, `clock_drive_buffer_268/A` (own check) |
 | pin capacitance and slew within Liberty and SDC limits | electrical passes, 28 of 28 items |
 | no dropped samples at 40 MS/s | 0 dropped in the workload run |
 | pulse update within 96 cycles | 12 typical, 43 worst (goal passes) |
-| bench, coverage, mutants | bench passes; lines 99.0%, branches 97.1%; mutants 100% caught (10 and 11 set aside by rule) |
-| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 77,181 cells placed, 63,675 logic cells; size check passes |
+| bench, coverage, mutants | bench passes; lines 99.0%, branches 97.2%; mutants 100% caught (10 and 12 set aside by rule), 29 of 30 by the design's own bench |
+| about 70,000 placed cells, 64,000 ceiling (synthesized logic at 1.5 times) | 77,785 cells placed, 64,398 logic cells; size check passes |
 | scan shift and MBIST on the final netlist | pass: MBIST done after 18,438 cycles with no fail; four-state reset passes (own checks) |
-| hand-off views read back | abstract and timing models pass at slow and fast (own check) |
+| hand-off views read back | abstract and timing models pass at slow and fast, every group within 1 ps of the block (own check) |
 
 ## Repository
 
