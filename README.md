@@ -49,7 +49,7 @@ record.
 | 1.0 | `release-1.0` | 958b082 | seventh-pass | 9d861c8 |
 | 1.1 | `release-1.1` | b6bbe04 | tenth-pass, eleventh-pass | 9b496e0 |
 | 1.2 | `release-1.2` | b5e742f | fourteenth-pass | 0467535 through the first route's extraction, cc7a3d5 from the ECO on |
-| 1.3 | `release-1.3` | the tagged commit | fifteenth-pass | ead4ab3 |
+| 1.3 | `release-1.3` | b7811da | fifteenth-pass | ead4ab3 |
 
 A clone of `main` holds no tags unless they are fetched, so each release is
 named by its commit too. Each release stays buildable from its commit.
