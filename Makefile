@@ -7,7 +7,8 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/checks/checks.mk
 
-.PHONY: all cases model-check bench bench-mutants bench-taps6 early ci signoff drc-extra clean
+.PHONY: all cases model-check bench bench-mutants bench-taps6 bench-fourstate bench-fourstate-bad early ci signoff \
+        drc-extra clean
 
 all: flow
 
@@ -60,12 +61,68 @@ bench-taps6:
 	  fi; \
 	done
 
+# FOUR-STATE REGISTER READS
+# The register read bench in Icarus, which keeps unknown values that Verilator's two states
+# turn into 0 or 1. The bad case drops the default of the control word mux.
+FOURSTATE_BUILD     := build/bench_fourstate
+FOURSTATE_BAD_BUILD := build/bench_fourstate_bad
+FOURSTATE_BAD_PATCH := tests/cases/reg_read_bad_default.patch
+FOURSTATE_KIT        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOURSTATE_RTL        = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(call bench_fourstate,BUILD,RTL_DIR) leaves the bench's output in BUILD/sim.log.
+# Icarus 12 leaves the delayed signals of the kit's timing checks undriven, so the clock gate
+# cells never open and gated registers keep their reset value. Icarus does not support the
+# concurrent assertions of the RTL, so -gsupported-assertions drops them and keeps the
+# immediate ones.
+define bench_fourstate
+test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }; \
+for tool in iverilog vvp; do \
+  command -v $$tool > /dev/null || { echo "$$tool not found"; exit 1; }; \
+done; \
+iverilog -V 2>&1 | head -n 1 | grep -Eq 'version (1[3-9]|[2-9][0-9])\.' \
+  || { echo "iverilog 13 or later is needed"; exit 1; }; \
+mkdir -p $(1); rm -f $(1)/bench.vvp $(1)/sim.log; \
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s reg_read_tb -o $(1)/bench.vvp \
+  $(FOURSTATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(FOURSTATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(FOURSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(FOURSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(FOURSTATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(patsubst rtl/%,$(2)/%,$(FOURSTATE_RTL)) tb/reg_read_tb.sv > $(1)/compile.log 2>&1 \
+  || { grep -v 'ifnone with an edge' $(1)/compile.log | tail -n 20; echo "iverilog failed, log in $(1)/compile.log"; exit 1; }; \
+timeout 120 vvp -n $(1)/bench.vvp +period_ns=8.695 > $(1)/sim.log 2>&1; status=$$?; \
+if [ $$status -eq 124 ]; then echo "vvp timed out after 120 s, log in $(1)/sim.log"; exit 1; fi; \
+if [ $$status -ne 0 ]; then tail -n 5 $(1)/sim.log; echo "vvp failed (exit $$status)"; exit 1; fi
+endef
+
+bench-fourstate:
+	@$(call bench_fourstate,$(FOURSTATE_BUILD),rtl); \
+	tail -n 3 $(FOURSTATE_BUILD)/sim.log; \
+	if grep -q 'BENCH FAIL' $(FOURSTATE_BUILD)/sim.log || [ "$$(tail -n 1 $(FOURSTATE_BUILD)/sim.log)" != "BENCH PASS" ]; then \
+	  echo "bench-fourstate: failed, log in $(FOURSTATE_BUILD)/sim.log"; exit 1; \
+	fi
+
+bench-fourstate-bad:
+	@rm -rf $(FOURSTATE_BAD_BUILD)
+	@mkdir -p $(FOURSTATE_BAD_BUILD)
+	cp -r rtl $(FOURSTATE_BAD_BUILD)/rtl
+	patch -p1 -F0 --no-backup-if-mismatch -d $(FOURSTATE_BAD_BUILD) -i $(CURDIR)/$(FOURSTATE_BAD_PATCH)
+	test "$$(diff rtl/reg_block.sv $(FOURSTATE_BAD_BUILD)/rtl/reg_block.sv | grep -c '^[<>]')" = 1
+	@$(call bench_fourstate,$(FOURSTATE_BAD_BUILD),$(FOURSTATE_BAD_BUILD)/rtl); \
+	caught=$$(grep -m 1 'BENCH FAIL.* read unknown value' $(FOURSTATE_BAD_BUILD)/sim.log); \
+	if [ -z "$$caught" ]; then \
+	  tail -n 3 $(FOURSTATE_BAD_BUILD)/sim.log; \
+	  echo "bench-fourstate-bad: no unknown read reported, log in $(FOURSTATE_BAD_BUILD)/sim.log"; exit 1; \
+	fi; \
+	echo "$$caught"; echo "bench-fourstate-bad: failed as expected"
+
 # CONSTRAINTS ON THE PLACED DATABASE
 early: flow-detail
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_placed.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CI
-CI_STEPS := model-check bench-mutants bench-taps6 prove-gating prove-gating-bad flow early flow-fpcheck-bad
+CI_STEPS := model-check bench-mutants bench-taps6 bench-fourstate bench-fourstate-bad prove-gating prove-gating-bad \
+            check-antenna-gds-bad flow early flow-fpcheck-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -84,7 +141,7 @@ ci:
 # failing verdict, and the target fails unless all of them pass and the verdict is
 # SIGNOFF PASS.
 OWN_CHECKS := checks checks-bad check-own check-own-bad handoff handoff-lef-bad handoff-check-bad \
-              prove-gating prove-gating-bad bench-taps6
+              prove-gating prove-gating-bad bench-taps6 bench-fourstate bench-fourstate-bad
 
 signoff: flow-layout
 	@mkdir -p build

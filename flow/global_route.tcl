@@ -12,10 +12,103 @@ foreach {layer adjust} $::GRT_LAYER_ADJUST {
     set_global_routing_layer_adjustment $layer $adjust
 }
 
+# SRAM DIODES
+# The SRAMs' own wiring and gates lie inside the macro, where check_antennas sees only the
+# LEF's Metal2 figures. On the GDS, release 1.3 broke the antenna ratio on seven SRAM
+# address nets (up to 263 on Metal3 against 200) while every check here passed, and a new
+# route moves such faults to other nets. So every SRAM input gets a diode in the first row
+# outside the halo, facing its pin, and every gate that an SRAM output drives gets one beside
+# it. Both join their nets on Metal1, ahead of the routing. An input whose driver already
+# stands as near as such a diode would (a tie cell, or the macro clock buffer) is protected
+# by the driver's own diffusion and gets none: the 2,096 inputs would add about 11,400 um2,
+# which takes the routed utilization out of its band.
+file mkdir [dfs_file reports]
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::ANTENNA_DIODE]
+set halo [dfs_um $::FP_HALO]
+set row_h [dfs_um $::ROW_H]
+set diode_w [$diode_master getWidth]
+set core [$block getCoreArea]
+set ::sram_diodes {}
+
+proc add_sram_diode {block master net x y kind target} {
+    set inst [odb::dbInst_create $block $master sram_diode_[llength $::sram_diodes]]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::sram_diodes [list $inst $kind $target]
+}
+
+set sram_pins 0
+set driven_beside 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $::SRAM_MASTERS} continue
+    set box [$macro getBBox]
+    foreach it [$macro getITerms] {
+        set net [$it getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lassign [lrange [$it getAvgXY] 1 2] px py
+        if {[$it isInputSignal]} {
+            incr sram_pins
+            set driver_distance ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [lrange [$other getAvgXY] 1 2] dx dy
+                    set driver_distance [expr {(abs($dx - $px) + abs($dy - $py)) / 1000.0}]
+                }
+            }
+            if {$driver_distance ne "" && $driver_distance <= $::FP_HALO + 20.0} {
+                incr driven_beside
+                continue
+            }
+            if {$py - [$box yMin] < [$box yMax] - $py} {
+                set y [expr {[$box yMin] - $halo - $row_h}]
+            } else {
+                set y [expr {[$box yMax] + $halo}]
+            }
+            set x [expr {min(max($px - $diode_w / 2, [$core xMin]), [$core xMax] - $diode_w)}]
+            add_sram_diode $block $diode_master $net $x $y input [list $px $py]
+        } elseif {[$it isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $::ANTENNA_DIODE} continue
+                lassign [$gate getLocation] gx gy
+                add_sram_diode $block $diode_master $net $gx $gy gate [lrange [$load getAvgXY] 1 2]
+            }
+        }
+    }
+}
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose} msg]} { dfs_fail "check_placement after the SRAM diodes: $msg" }
+
+# distance from each diode's pin to the pin it protects, after legalisation
+set far {}
+set worst {input 0 gate 0}
+set count {input 0 gate 0}
+foreach entry $::sram_diodes {
+    lassign $entry inst kind target
+    lassign [lrange [[$inst findITerm A] getAvgXY] 1 2] x y
+    set d [expr {(abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])) / 1000.0}]
+    dict incr count $kind
+    if {$d > [dict get $worst $kind]} { dict set worst $kind $d }
+    if {$d > $::FP_HALO + 20.0} {
+        lappend far [format "%-24s %-5s %7.1f um from its pin, net %s" [$inst getName] $kind $d [[[$inst findITerm A] getNet] getName]]
+    }
+}
+set lines [list "dfs_detector SRAM diodes at global route" \
+    [format "%d SRAM inputs: %d with a driver within %.1f um, %d diodes, worst %.1f um from the pin (halo %.1f um)" \
+        $sram_pins $driven_beside [expr {$::FP_HALO + 20.0}] [dict get $count input] [dict get $worst input] $::FP_HALO] \
+    [format "%d diodes beside gates on SRAM outputs, worst %.1f um from the gate's pin" [dict get $count gate] [dict get $worst gate]] \
+    [format "%d more than %.1f um away" [llength $far] [expr {$::FP_HALO + 20.0}]]]
+set f [open [dfs_file reports/9_sram_diodes.txt] w]
+puts $f [join [concat $lines $far] \n]
+close $f
+puts [join $lines \n]
+
 # ROUTE
 # global_route stops on any overflow left after its congestion iterations, so a database
 # written below has none.
-file mkdir [dfs_file reports]
 pin_access
 global_route -congestion_report_file [dfs_file reports/9_groute_overflow.rpt] -verbose
 

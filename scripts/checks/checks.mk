@@ -126,10 +126,11 @@ checks_tree = $(call checks_or,CHECKS_DB=$(CHECKS_FINAL_DB) CHECKS_SPEF=$(CHECKS
         check-utilization check-utilization-bad check-clock-slew check-clock-slew-bad \
         check-clock-tree check-clock-tree-bad check-scan-enable check-scan-enable-bad
 
-check-own: check-em check-clock-width check-utilization check-clock-slew check-clock-tree check-scan-enable
+check-own: check-em check-clock-width check-utilization check-clock-slew check-clock-tree check-scan-enable \
+           check-antenna-gds
 
 check-own-bad: check-em-bad check-clock-width-bad check-utilization-bad check-clock-slew-bad check-clock-tree-bad \
-               check-scan-enable-bad
+               check-scan-enable-bad check-antenna-gds-bad
 
 # ELECTROMIGRATION
 $(CHECKS_BUILD)/em/shapes.tsv: $(CHECKS_FINAL_DB) $(CHECKS_DIR)/em_shapes.tcl $(CHECKS_ROOT)/flow/settings.tcl
@@ -376,3 +377,31 @@ check-scan-enable: $(CHECKS_FINAL_DB)
 
 check-scan-enable-bad: $(CHECKS_FINAL_DB)
 	$(call checks_bad,$(CHECKS_BUILD)/scan_enable_bad.log,$(call checks_scan_en,slow,$(CHECKS_SCAN_EN_BAD)),^FAIL: scan_en to adc_clk misses max by )
+
+# ANTENNAS ON THE GDS
+# The kit's antenna deck, edited to count a diode or a driver only from the metal that joins
+# it, on the final GDS with the SRAMs' own wiring and gates, which check_antennas does not
+# see. It takes over half an hour at eight threads.
+CHECKS_GDS             ?= $(CHECKS_DB_DIR)/final.gds
+CHECKS_ANTENNA_THREADS ?= 8
+CHECKS_ANTENNA_TIMEOUT ?= 5400
+CHECKS_KIT_LEFS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                          $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x*_c2_bm_bist.lef)
+CHECKS_ANTENNA          = $(CHECKS_PYTHON) $(CHECKS_DIR)/antenna_gds.py --threads $(CHECKS_ANTENNA_THREADS) \
+                          --timeout $(CHECKS_ANTENNA_TIMEOUT)
+CHECKS_ANTENNA_BAD     := $(CHECKS_BUILD)/antenna_bad/antenna_bad.gds
+CHECKS_ANTENNA_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-antenna-gds check-antenna-gds-bad
+
+check-antenna-gds: $(CHECKS_GDS)
+	@mkdir -p $(CHECKS_BUILD)/antenna
+	@$(call checks_log,$(CHECKS_BUILD)/antenna/check.log,$(CHECKS_ANTENNA) --gds $(CHECKS_GDS) --top dfs_detector \
+	  --build $(CHECKS_BUILD)/antenna --def $(CHECKS_FINAL_DEF) $(addprefix --lef ,$(CHECKS_KIT_LEFS)))
+
+# A gate under a Metal1 plate, whose diode only Metal2 joins.
+check-antenna-gds-bad:
+	@mkdir -p $(dir $(CHECKS_ANTENNA_BAD))
+	$(CHECKS_ANTENNA_PYTHON) $(CHECKS_CASES)/antenna_bad_plate.py $(CHECKS_ANTENNA_BAD) antenna_bad
+	$(call checks_bad,$(CHECKS_BUILD)/antenna_bad/check.log,$(CHECKS_ANTENNA) --gds $(CHECKS_ANTENNA_BAD) --top antenna_bad \
+	  --build $(CHECKS_BUILD)/antenna_bad,^FAIL: Ant.b_Metal1 769 against 200)
