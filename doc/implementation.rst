@@ -123,7 +123,22 @@ Stages
   each), each step helping some other endpoint a little (run grade-place).
   ``remove_buffers`` is always given names, since with none it strips every
   buffer, the clock tree's too.
-* Global route uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and
+* Global route first places antenna diodes (``sg13g2_antennanp``) at the
+  SRAMs. The SRAMs' own wiring takes up to about 40% of the antenna ratio, and
+  their gates and that wiring are not in the abstract that ``check_antennas``
+  reads, which gives only Metal2 figures. ``repair_antennas`` therefore leaves
+  such nets over the ratio on the GDS, and a new route moves the faults to
+  other nets. Every SRAM input gets a diode in the first row outside its halo,
+  facing its pin, unless its driver already stands within 60 um of the pin
+  (halo plus 20 um), since a driver's diffusion that Metal1 joins protects the
+  gate as well as a diode would. The tie cells of the bit masks and delay pins
+  and most macro clock buffers stand there (1,326 of 2,096 inputs on the tree
+  database), and a diode on every input would add about 11,400 um2 and take
+  the routed utilization out of its band. Every gate that an SRAM output drives
+  gets a diode beside it. The diodes are legalized with the rest of the cells,
+  and ``reports/9_sram_diodes.txt`` gives their count and their distance from
+  the pins they protect.
+* Global route then uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and
   0.15 above, repairs antennas with diodes, and repairs timing on global-route
   parasitics only where it is short of its margin. It then places decap cells
   (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and 17.9 fF from the kit's

@@ -124,6 +124,33 @@ The model's mask check holds the rule itself (``make model-check``, seen to
 fail with 8 tagged reads). Blanking that runs too long but ends within 25 us
 of the pause is not caught either.
 
+Four-state register reads
+-------------------------
+
+``reg_read_tb`` runs the RTL in Icarus Verilog 13 (``make bench-fourstate``),
+which keeps the unknown values that two-state simulation turns into 0 or 1.
+After both resets it reads every word from 0x000 to 0x03F, the 32 type words,
+the coefficients of taps 0 to 2 and eight unmapped addresses elsewhere in the
+map, and compares each with its reset value where the interface gives one. It
+reads the control block, two log words, type words and a coefficient again
+while MBIST runs, where log and histogram reads must return 0. After the run it
+checks ``mbist_fail`` and ``MBIST_STATUS`` and reads the March background back
+from the log. Every read fails the bench on an unknown bit, with the address
+named, and the outputs must stay known once the resets are released. It takes
+about 10 seconds and runs in CI and in ``make signoff``.
+
+The bench was written for a fault that every other test passes: the read mux of
+``reg_block`` without its default (``control_word = '0``). HIST_DATA is then the
+one word that nothing assigns, and it reaches ``reg_rdata`` only when it is read
+under MBIST. Verilator gives the word 0, so the locked bench, the extra benches
+and the mutant runs pass, and synthesis takes the unknown word as a don't-care,
+so a netlist shows whatever value it chose. ``make bench-fourstate-bad`` applies
+the fault to a copy of the RTL, and the bench stops at the HIST_DATA read under
+MBIST with ``0xxxxxxxxx``. Icarus 12 leaves the delayed signals of the kit's cell
+models undriven, so the clock gate cells never open there, and the target
+refuses a version before 13. Log entries are not read before MBIST, since they
+are undefined until written.
+
 Results
 -------
 

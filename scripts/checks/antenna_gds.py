@@ -1,4 +1,6 @@
 import argparse
+import fcntl
+import hashlib
 import os
 import re
 import subprocess
@@ -197,9 +199,27 @@ def main():
             raise CheckError(f"no GDS {args.gds}")
         deck = build / "antenna_strict.drc"
         strict_deck(kit_deck, deck)
-        seconds = run_deck(deck, Path(args.gds).resolve(), args.top, build / "antenna.lyrdb",
-                           build / "antenna_deck.log", args.threads, time.time() + args.timeout)
-        markers = parse_report(build / "antenna.lyrdb")
+
+        # The deck's run is kept for byte-identical inputs, since it takes over half an hour on
+        # the block; its report is read and judged again every time.
+        digest = hashlib.sha256(deck.read_bytes() + args.top.encode())
+        with open(args.gds, "rb") as stream:
+            for chunk in iter(lambda: stream.read(1 << 24), b""):
+                digest.update(chunk)
+        key = build / "antenna.key"
+        report = build / "antenna.lyrdb"
+        lock = open(build / "antenna.lock", "w")
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if key.is_file() and report.is_file() and key.read_text().strip() == digest.hexdigest():
+            lines.append(f"NOTE: deck run of {time.ctime(report.stat().st_mtime)} reused, GDS and deck unchanged")
+            seconds = 0.0
+        else:
+            if key.exists():
+                key.unlink()
+            seconds = run_deck(deck, Path(args.gds).resolve(), args.top, report,
+                               build / "antenna_deck.log", args.threads, time.time() + args.timeout)
+            key.write_text(digest.hexdigest() + "\n")
+        markers = parse_report(report)
         boxes = read_components(args.def_file, read_sizes(args.lef)) if args.def_file else None
 
         # one line a gate: its worst rule, the first layer that reaches it
