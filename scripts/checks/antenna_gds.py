@@ -138,27 +138,29 @@ def read_components(def_file, sizes):
     units = None
     boxes = []
     inside = False
-    text = Path(def_file).read_text()
-    for statement in text.split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            units = float(words[3])
-        elif words[0] == "COMPONENTS":
-            inside = True
-        elif words[:2] == ["END", "COMPONENTS"]:
-            break
-        elif inside and words[0] == "-" and ("PLACED" in words or "FIXED" in words):
-            name, master = words[1], words[2]
-            at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
-            x, y, orient = float(words[at + 2]), float(words[at + 3]), words[at + 5]
-            if master not in sizes or units is None:
-                raise CheckError(f"{def_file}: no size for {master} ({name})")
-            w, h = sizes[master]
-            if orient in ("E", "W", "FE", "FW"):
-                w, h = h, w
-            boxes.append((x / units, y / units, x / units + w, y / units + h, name, master))
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "COMPONENTS":
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[0] == "-":
+                if "PLACED" not in words and "FIXED" not in words:
+                    raise CheckError(f"{def_file}: component not placed on one line: {line.strip()[:80]}")
+                name, master = words[1], words[2]
+                at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+                x, y, orient = float(words[at + 2]), float(words[at + 3]), words[at + 5]
+                if master not in sizes or units is None:
+                    raise CheckError(f"{def_file}: no size for {master} ({name})")
+                w, h = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    w, h = h, w
+                boxes.append((x / units, y / units, x / units + w, y / units + h, name, master))
     if not boxes:
         raise CheckError(f"{def_file}: no placed components")
     return boxes
