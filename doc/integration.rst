@@ -7,58 +7,56 @@ the chip needs to place, connect, time and test it. Ports, registers and their
 function are in the interface specification (*DFS pulse detector interface*),
 and limits in the specification (*DFS radar pulse detector*).
 
-The notes describe release 1.3. Its layout is run fifteenth-pass, built by
-``make flow-layout`` from a clean clone of commit ead4ab3. ``make signoff``
-then ran from a clean clone of commit 84cc112 on the same build folder. That
-commit differs from ead4ab3 only in documents, so every flow stage was kept,
-and the sign-off command, the own checks, the hand-off views and the gating
-proofs ran in that build folder. Layout figures are taken from the final layout
-by ``make report-integration``, one report for each corner, and each table
-below names the run it comes from. The slack, power and IR drop are the
-sign-off command's, the macro clock lead comes from that run's final summary,
-and the scan, BIST, four-state and EM results from the own checks on its final
-netlist and grid.
+The notes describe release 1.4. Its layout is run sixteenth-pass, built by
+``make flow-layout`` in the working tree at commit 9782945 on a new build
+folder. ``make signoff`` then ran in the same tree, and the sign-off command,
+the own checks, the hand-off views and the gating proofs ran in that build
+folder. Layout figures are taken from the final layout by ``make
+report-integration``, one report for each corner, and each table below names
+the run it comes from. The slack, power and IR drop are the sign-off command's,
+the macro clock lead comes from that run's final summary, and the scan, BIST,
+four-state, EM and antenna results from the own checks on its final netlist,
+grid and GDS.
 
-Release 1.3 is signed off on that layout: ``signoff run --record`` and
+Release 1.4 is signed off on that layout: ``signoff run --record`` and
 ``signoff run --release`` both gave SIGNOFF PASS, and every own check passed
-(record of run fifteenth-pass).
+(record of run sixteenth-pass).
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 changes the transmit mask. It now tags the FIFO reads of the
-radio's own samples, counted in reads and not in cycles, so a frame that holds
-such a sample is blanked however long ``adc_valid`` pauses (specification,
-Decision timing and the transmit mask). The count starts full after a core
-reset (specification, Resets). ``GUARD`` keeps its reset value. What the mask
-needs from the ADC and from ``tx_active`` is given in the interface
-specification (Ports) and under Sample bus below.
-
-The ports, the register map, the port budgets and the outline are those of
-release 1.2. The RTL change adds 51 registers, one clock gate and one internal
-signal in ``band_detect``, and the block was placed and routed again:
+Release 1.4 changes only the layout. Release 1.3's GDS broke the antenna ratio
+on SRAM input nets, where the SRAMs' own wiring and gates are not in the
+abstract that the router's antenna check reads. Global route now places a diode
+beside every SRAM input whose driver stands more than 60 um from the pin, and
+beside every gate that an SRAM output drives. The final GDS, with the SRAMs'
+layout in it, passes the kit's antenna deck edited to count a diode only from
+the metal that joins it (0 markers). The RTL, the ports, the register map, the
+port budgets and the outline are release 1.3's:
 
 =============================== ======================== ========================
-Figure                          Release 1.2              Release 1.3
-                                (run fourteenth-pass)    (run fifteenth-pass)
+Figure                          Release 1.3              Release 1.4
+                                (run fifteenth-pass)     (run sixteenth-pass)
 =============================== ======================== ========================
-standard cells                  1,173,873 um2            1,184,990 um2
-utilization of the L core       53.0%                    53.3%
-power at the workload           46.3 mW (clock 10.4)     46.6 mW (clock 10.4)
-mean ``clk`` insertion, slow    1.963 ns                 1.972 ns
-mean ``clk`` insertion, fast    0.859 ns                 0.864 ns
-worst setup slack, slow         +0.1701 ns               +0.0825 ns
-worst hold slack, fast          +0.0930 ns               +0.0730 ns
+standard cells                  1,184,990 um2            1,190,705 um2
+antenna diodes                  298                      1,177
+utilization of the L core       53.3%                    53.4%
+power at the workload           46.6 mW (clock 10.4)     46.6 mW (clock 10.5)
+mean ``clk`` insertion, slow    1.972 ns                 1.987 ns
+mean ``clk`` insertion, fast    0.864 ns                 0.881 ns
+worst setup slack, slow         +0.0825 ns               +0.0523 ns
+worst hold slack, fast          +0.0730 ns               +0.0921 ns
 =============================== ======================== ========================
 
 The power is the sign-off command's at the peak workload with ``clk`` at
 115 MHz, in both releases.
 
-``make report-pin-moves`` compared the hand-off abstract of run fifteenth-pass
-with that of run fourteenth-pass, pin centre against pin centre. The size, the
-inner corner and the notch are the same, and none of the 131 signal ports and
-10 supply taps moved (0.000 um on every face, 0 errors). A chip floorplan made
-for release 1.2 takes release 1.3 unchanged.
+``make report-pin-moves`` compared the hand-off abstract of run sixteenth-pass
+with that of release 1.3's layout, built again from commit 97f731f at eight
+threads, pin centre against pin centre. The size, the inner corner and the
+notch are the same, and none of the 131 signal ports and 10 supply taps moved
+(0.000 um on every face, 0 errors). A chip floorplan made for release 1.3 takes
+release 1.4 unchanged.
 
 Outline
 -------
@@ -71,7 +69,7 @@ utilization (specification, Floorplan). The die is the same L grown by 37.80 um
 west faces, the notch faces included. The margin holds the power ring. The die
 is the six-corner polygon, and its notch is the size of the core's.
 
-Run fifteenth-pass:
+Run sixteenth-pass:
 
 ======================== ======================= =======================
 Corner                   Die (um)                Core (um)
@@ -85,7 +83,7 @@ northwest                0.00, 1927.80           35.04, 1890.00
 ======================== ======================= =======================
 
 ========================= =======================================
-Figure                    Run fifteenth-pass
+Figure                    Run sixteenth-pass
 ========================= =======================================
 die bounding box          3033.60 x 1927.80 um (5,848,174 um2)
 die L                     4,475,916 um2
@@ -93,7 +91,7 @@ core box                  2963.52 x 1852.20 um
 core L                    4,116,774 um2
 notch                     1551.84, 1001.70 to 3033.60, 1927.80
                           (1481.76 x 926.10 um)
-utilization               53.3% (cells and macros over the core L)
+utilization               53.4% (cells and macros over the core L)
 ========================= =======================================
 
 The abstract has no ORIGIN statement and writes ``FOREIGN dfs_detector 0 0``
@@ -105,12 +103,12 @@ orientation moves the notch and the pins with it.
 Keep-outs and layers
 --------------------
 
-Nothing of the block is drawn in the notch on any layer. In run fifteenth-pass
+Nothing of the block is drawn in the notch on any layer. In run sixteenth-pass
 the database holds no wire, grid shape or instance there. The ADC and the chip's
 own routing can use the notch freely.
 
 Over the L the block uses every routing layer, and the abstract obstructs all
-of them (run fifteenth-pass):
+of them (run sixteenth-pass):
 
 ============ ============================================== ===================
 Layer        Inside the block                               Abstract
@@ -126,7 +124,7 @@ TopMetal2    grid ring, straps and supply taps              obstructed over L
 
 Each layer's obstruction is the L as two rectangles, the full-width south part
 up to y = 1001.70 um and the west part above it up to x = 1551.84 um (run
-fifteenth-pass). The OVERLAP layer carries the same two rectangles, so a tool
+sixteenth-pass). The OVERLAP layer carries the same two rectangles, so a tool
 that reads the abstract sees the notch free. TopMetal1 and TopMetal2 hold only
 the ring and straps, so a chip route over the block on them is possible, but it
 must be checked against the GDS, since the abstract does not show where the
@@ -140,7 +138,7 @@ on Metal3 on vertical faces and on Metal2 on the south face. The tables give
 the span of each port along its face (y on the vertical faces, x on the south
 face). Exact shapes are in the LEF abstract.
 
-Sample bus, run fifteenth-pass. 27 pins on the west face of the notch
+Sample bus, run sixteenth-pass. 27 pins on the west face of the notch
 (x = 1551.84 um), Metal3, pitch 25.62 um:
 
 ============ ==== ==== =========== ===========
@@ -153,7 +151,7 @@ adc_rst_n    1    in   1772.40     1772.40
 adc_valid    1    in   1798.02     1798.02
 ============ ==== ==== =========== ===========
 
-Register port, run fifteenth-pass. 83 pins on the south face (y = 0), Metal2,
+Register port, run sixteenth-pass. 83 pins on the south face (y = 0), Metal2,
 pitch 5.28 um:
 
 ============ ==== ==== =========== ===========
@@ -171,7 +169,7 @@ rst_n        1    in   1204.80     1204.80
 tx_active    1    in   1210.08     1210.08
 ============ ==== ==== =========== ===========
 
-Test, run fifteenth-pass. 21 pins on the west face (x = 0), Metal3, pitch
+Test, run sixteenth-pass. 21 pins on the west face (x = 0), Metal3, pitch
 46.20 um:
 
 ============ ==== ==== =========== ===========
@@ -196,34 +194,34 @@ Supply enters at five TopMetal2 taps per rail, three on the west face and two
 on the south face, none on the notch (specification, Supply grid). Each tap is
 a pin of 20.00 x 5.54 um on the die edge, its centre 2.77 um in from the edge.
 The currents are those of the sign-off IR run, a static analysis at the power
-of the peak workload, which its log gives as 46.5 mW at 1.2 V, so 38.75 mA per
+of the peak workload, which its log gives as 46.6 mW at 1.2 V, so 38.83 mA per
 rail. A tap's current is the sum of the currents leaving its pin shape into the
-grid. The taps of each rail add up to the log's total within 0.08%. No
+grid. The taps of each rail add up to the log's total within 0.06%. No
 transient analysis was run, so the peak current of a tap within a cycle is not
 known.
 
-Run fifteenth-pass:
+Run sixteenth-pass:
 
 ==== ===== ================================= ============ =======
 Net  Face  Pin box (um)                      Current (mA) Share
 ==== ===== ================================= ============ =======
-VDD  south 2406.04, 0.00 to 2426.04, 5.54    8.32         21.4%
-VDD  south 1220.04, 0.00 to 1240.04, 5.54    6.50         16.8%
-VDD  west  0.00, 1519.80 to 5.54, 1539.80    9.33         24.1%
-VDD  west  0.00, 852.80 to 5.54, 872.80      8.02         20.7%
-VDD  west  0.00, 407.80 to 5.54, 427.80      6.61         17.1%
-VSS  south 2447.04, 0.00 to 2467.04, 5.54    8.39         21.6%
-VSS  south 1261.04, 0.00 to 1281.04, 5.54    6.83         17.6%
+VDD  south 2406.04, 0.00 to 2426.04, 5.54    8.33         21.5%
+VDD  south 1220.04, 0.00 to 1240.04, 5.54    6.51         16.8%
+VDD  west  0.00, 1519.80 to 5.54, 1539.80    9.34         24.1%
+VDD  west  0.00, 852.80 to 5.54, 872.80      8.04         20.7%
+VDD  west  0.00, 407.80 to 5.54, 427.80      6.61         17.0%
+VSS  south 2447.04, 0.00 to 2467.04, 5.54    8.40         21.6%
+VSS  south 1261.04, 0.00 to 1281.04, 5.54    6.84         17.6%
 VSS  west  0.00, 1560.80 to 5.54, 1580.80    8.98         23.1%
-VSS  west  0.00, 893.80 to 5.54, 913.80      7.80         20.1%
-VSS  west  0.00, 448.80 to 5.54, 468.80      6.78         17.5%
+VSS  west  0.00, 893.80 to 5.54, 913.80      7.81         20.1%
+VSS  west  0.00, 448.80 to 5.54, 468.80      6.79         17.5%
 ==== ===== ================================= ============ =======
 
-In run fifteenth-pass the static drop was 3.18 mV (0.265%) on VDD and 2.94 mV
+In run sixteenth-pass the static drop was 3.01 mV (0.251%) on VDD and 2.94 mV
 (0.245%) on VSS, against the 1.6% of the specification (Budgets), with the taps
 held at the ideal supply. The chip's own drop up to the taps adds to it.
 Electromigration was checked on the same currents scaled by 1.25. The worst
-segment is a VSS Metal1 rail at 0.439 of its limit, at (496.53, 1542.24) um. No
+segment is a VSS Metal1 rail at 0.438 of its limit, at (496.53, 1542.24) um. No
 tap trunk is above 0.104 of its limit and no tap via array above 0.150.
 
 Clock insertion delay
@@ -241,26 +239,26 @@ arrival with the 5% derates. Clock gates and macros are left out. Every net of
 both trees is timed with its extracted parasitics (2,448 nets of ``clk`` and 52
 of ``adc_clk``).
 
-Run fifteenth-pass, in ns:
+Run sixteenth-pass, in ns:
 
 ======== ====== ========= ====== ====== ====== ======
 Clock    Corner Registers Min    Mean   Max    Spread
 ======== ====== ========= ====== ====== ====== ======
-clk      slow   7,544     1.736  1.972  2.127  0.391
-adc_clk  slow   218       0.424  0.514  0.606  0.183
-clk      fast   7,544     0.772  0.864  0.939  0.167
-adc_clk  fast   218       0.189  0.230  0.271  0.083
+clk      slow   7,544     1.762  1.987  2.144  0.383
+adc_clk  slow   218       0.422  0.517  0.616  0.194
+clk      fast   7,544     0.793  0.881  0.950  0.157
+adc_clk  fast   218       0.186  0.232  0.275  0.089
 ======== ====== ========= ====== ====== ====== ======
 
 With the clock ports driven by ``sg13g2_buf_2`` as in the constraints, the
-sign-off command reads mean arrivals of 2.068 ns (``clk``) and 0.605 ns
-(``adc_clk``) at slow, and 0.900 and 0.264 ns at fast. The port registers of
-``clk`` (141 in mode ``func``, 175 in ``mbist``) lie within 0.170 ns of its
-mean at slow, and those of ``adc_clk`` (209) within 0.092 ns.
+sign-off command reads mean arrivals of 2.083 ns (``clk``) and 0.608 ns
+(``adc_clk``) at slow, and 0.916 and 0.265 ns at fast. The port registers of
+``clk`` (141 in mode ``func``, 175 in ``mbist``) lie within 0.166 ns of its
+mean at slow, and those of ``adc_clk`` (209) within 0.099 ns.
 
-The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.57
-to 0.81 ns at the slow corner and 0.25 to 0.35 ns at the fast one (final
-summary of run fifteenth-pass).
+The ten macros are clocked ahead of the mean ``clk`` register arrival, by 0.58
+to 0.80 ns at the slow corner and 0.25 to 0.34 ns at the fast one (final
+summary of run sixteenth-pass).
 
 Port budgets
 ------------
@@ -301,22 +299,22 @@ scan_in[7], scan_out[7]                       adc_clk  4.3       4.3
 * Clock uncertainty is 0.26 ns for setup and 0.05 ns for hold, and the derates
   are 5% early and late on cells and nets.
 
-In run fifteenth-pass the block meets these budgets in every mode, as the
+In run sixteenth-pass the block meets these budgets in every mode, as the
 sign-off command times it. The worst setup path ends at
-``u_band.inband_floor_q[30]`` and the worst hold path at a BIST data pin of the
+``u_search.prefix_q[122]`` and the worst hold path at an address pin of the
 log macro ``u_log.u_sram_lo``. The worst outputs are ``mbist_done`` for setup
-and ``reg_rdata[6]`` for hold. The flow's own final report reads +0.082 ns and
-+0.073 ns at the same two internal endpoints.
+and ``reg_rdata[6]`` for hold. The flow's own final report reads +0.052 ns and
++0.092 ns at the same two internal endpoints.
 
-Run fifteenth-pass, worst slack in ns:
+Run sixteenth-pass, worst slack in ns:
 
 ======== ============ ============ ============== ==============
 Mode     Setup, slow  Hold, fast   Output setup,  Output hold,
                                    slow           fast
 ======== ============ ============ ============== ==============
-func     +0.0825      +0.0730      +2.166         +0.110
-mbist    +0.0825      +0.0730      +2.166         +0.110
-shift    +3.152       +0.0730      +21.771        +0.110
+func     +0.0523      +0.0921      +2.234         +0.120
+mbist    +0.0523      +0.0921      +2.234         +0.120
+shift    +3.578       +0.0921      +21.839        +0.119
 ======== ============ ============ ============== ==============
 
 Sample bus
@@ -374,7 +372,7 @@ that chain's own shift clock (Port budgets).
   ``scan_out[c]``. Chain 7 holds the ``adc_clk`` registers and chains 0 to 6
   share the ``clk`` registers. Each chain holds registers of one clock only, so
   there are no lockup latches, and each clock shifts from its own port.
-* In run fifteenth-pass the chains are 1,077 flops long (chains 0 and 3),
+* In run sixteenth-pass the chains are 1,077 flops long (chains 0 and 3),
   1,078 (1, 2, 4, 5 and 6) and 218 (7). On the final netlist every chain
   shifted 2,292 cycles at 25 MHz with no mismatch and no unknown bit.
 * Clock gates take ``scan_en`` on SCE, so they are open during shift.
@@ -382,7 +380,7 @@ that chain's own shift clock (Port budgets).
   ``mbist_en`` low.
 * In functional mode each ``scan_out`` follows the last flop of its chain, a
   data register that can be unknown in a four-state simulation. The four-state
-  check of run fifteenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
+  check of run sixteenth-pass watched only ``reg_ack``, ``irq``, ``mbist_done``
   and ``mbist_fail``, and none was unknown after reset. Which ``scan_out`` bits
   are unknown with this layout's chains was not measured. A chip-level gate
   simulation should therefore leave every ``scan_out`` out in functional mode.
@@ -411,7 +409,7 @@ The checkerboard word is 0x5555... at even addresses and 0xAAAA... at odd ones.
 
 * ``clk`` runs at 115 MHz, with ``scan_en`` and ``test_mode`` low and
   ``rst_n`` released.
-* In run fifteenth-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
+* In run sixteenth-pass ``mbist_done`` rose 18,438 ``clk`` cycles after
   ``mbist_en`` (about 160 us), with ``mbist_fail`` low and no fail bit set, in
   the MBIST check on the final netlist. The March takes 3 x 512 x 12 = 18,432
   of them.
@@ -444,7 +442,7 @@ File                        View                                  Use
 ``dfs_detector.sdc``        constraints of mode mbist             flat timing, the block's own constraints
 =========================== ===================================== =========================================
 
-The abstract of run fifteenth-pass was read back against the final database.
+The abstract of run sixteenth-pass was read back against the final database.
 Its L, its obstructions (OVERLAP and the seven routing layers, none in the
 notch), its 131 signal pins and its ten TopMetal2 taps all match.
 
@@ -465,7 +463,7 @@ Timing models
 * The Liberty area is not the area of the L. The outline is taken from the
   abstract.
 
-In run fifteenth-pass each model was timed against the block at its own
+In run sixteenth-pass each model was timed against the block at its own
 corner, port group by port group (sample bus, register inputs, ``tx_active``,
 register outputs and ``irq``, both checks of each). Every group agreed within
 0.001 ns, against tolerances of 0.020 to 0.060 ns.
@@ -477,8 +475,8 @@ The final report extracts the routed wires once with the kit's OpenRCX rules
 and cut resistances, as sign-off does, and scales the capacitance of that one
 extraction by 1.12 for the slow corner and 0.88 for the fast one, since the
 rules hold a single nominal model. Each model is timed with its own set, and
-both sets are handed off. In run fifteenth-pass the two sets hold 915.0 pF
-and 718.9 pF of wire capacitance, the figures of the sign-off command's own
+both sets are handed off. In run sixteenth-pass the two sets hold 915.8 pF
+and 719.5 pF of wire capacitance, the figures of the sign-off command's own
 extraction at the two corners.
 
 Constraints

@@ -582,7 +582,9 @@ of 7.6%.
 
 Release 1.3 adds 51 registers to ``band_detect`` for the transmit mask's tags
 and keeps release 1.2's outline, pins and taps. Its routed cells are
-1,184,990 um2, 53.30% of the L (run fifteenth-pass).
+1,184,990 um2, 53.30% of the L (run fifteenth-pass). Release 1.4 adds antenna
+diodes at the SRAM pins, 1,190,705 um2 and 53.44% of the L (run
+sixteenth-pass).
 
 * The die is the six-corner polygon where the tools accept it. Otherwise it is
   the box with the notch blocked on every layer, and the LEF marks the L with
@@ -660,8 +662,9 @@ peak power         planned about 35 mW, about 30 mA. Release 1.0 draws 71.7 mW
                    at the workload, 27.8 mW of it in the clock network, about
                    60 mA (run seventh-pass). Release 1.1 draws 47.6 mW, 13.1 mW
                    of clock, about 40 mA (run tenth-pass), release 1.2 46.3 mW,
-                   10.4 mW of clock (run fourteenth-pass), and release 1.3
-                   46.6 mW, 10.4 mW of clock (run fifteenth-pass). All three
+                   10.4 mW of clock (run fourteenth-pass), release 1.3
+                   46.6 mW, 10.4 mW of clock (run fifteenth-pass), and release
+                   1.4 46.6 mW, 10.5 mW of clock (run sixteenth-pass). All four
                    hold the goals of at most 54 mW and 15 mW of clock. The speed
                    grade keeps them at 125 MHz, where release 1.1's tree would
                    draw about 51.7 and 14.3 mW, so the energy of a cycle may not
@@ -669,14 +672,16 @@ peak power         planned about 35 mW, about 30 mA. Release 1.0 draws 71.7 mW
 static IR drop     2% at 1.25 x peak power is 1.6% (19 mV) per rail at the peak
                    workload, judged at the power of the layout signed off.
                    Release 1.0 0.373%, release 1.1 0.306%, release 1.2 0.271%,
-                   release 1.3 0.265%
+                   release 1.3 0.265%, release 1.4 0.251%
 EM                 70% of half the LEF limit at 1.25 x current is 28% of the LEF
                    limit at peak current. Release 1.0 0.543, release 1.1 0.544,
-                   release 1.2 0.421 and release 1.3 0.439 of the derated limit
+                   release 1.2 0.421, release 1.3 0.439 and release 1.4 0.438 of
+                   the derated limit
 cells              32,000 placed planned, 64,000 ceiling. Release 1.0 placed
                    73,287 cells (run seventh-pass), release 1.1 73,459 (run
                    tenth-pass), release 1.2 77,181 (run fourteenth-pass),
-                   release 1.3 77,785 (run fifteenth-pass)
+                   release 1.3 77,785 (run fifteenth-pass), release 1.4 78,741
+                   (run sixteenth-pass)
 area               the net additions of the speed grade (pipeline registers,
                    upsizing, hold cells) at most 20,000 um2 of cells, with the
                    removed balancing chains counted against them. Release

@@ -154,8 +154,9 @@ are undefined until written.
 Results
 -------
 
-Figures are from the sign-off run of release 1.3 on run fifteenth-pass's
-layout.
+Figures are from the sign-off run of release 1.4 on run sixteenth-pass's
+layout. The RTL and the benches are release 1.3's, and every figure of the
+table is the same as there.
 
 ========================== ===================================
 Figure                     Value
@@ -169,6 +170,7 @@ mutants, all modules       30 of 30 caught, 29 by the main bench
 mutants, control logic     20 of 20 caught, 1 more proved equivalent
 extra bench runs           12, all pass (coverage and mutants)
 ``bench-taps6``            2 of 2 pass
+``bench-fourstate``        270 reads pass; the bad case is caught
 ========================== ===================================
 
 The command set two mutants aside by rule in that run, as changing only scan
@@ -282,13 +284,14 @@ Own netlist and layout checks
 ``make checks`` runs three simulations in Icarus on a gate netlist written from
 the latest database (the placed one until a routed one exists), with a 100 ps
 Q delay on every flop, since the kit's models lose bits behind a clock tree
-without it. ``make check-own`` runs five layout checks on the final database
-and on the sign-off command's output, and ``make handoff`` reads the hand-off
+without it. ``make check-own`` runs seven layout checks on the final database,
+its GDS and the sign-off command's output, and ``make handoff`` reads the hand-off
 views back. ``make checks-bad``, ``make check-own-bad``, ``make handoff-lef-bad``
 and ``make handoff-check-bad`` show each of them failing on a bad input from
 ``tests/cases``. ``make signoff`` runs all of them after the command, and the
-gating proofs (``make prove-gating`` with its bad case) and ``make bench-taps6``.
-Results are from run fifteenth-pass, the layout of release 1.3.
+gating proofs (``make prove-gating`` with its bad case), ``make bench-taps6`` and
+``make bench-fourstate`` with its bad case. Results are from run sixteenth-pass,
+the layout of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +317,7 @@ Results are from run fifteenth-pass, the layout of release 1.3.
        1.25 times the current, against 70% of half the LEF DC limit; the worst
        strap of each grid layer, rail, via array of each cut layer and net, with
        its position and whether it lies in the dense band at the inner corner
-     - pass, worst 0.439 of the limit on a VSS Metal1 rail at (496.53,
+     - pass, worst 0.438 of the limit on a VSS Metal1 rail at (496.53,
        1542.24), outside the dense band; an over-limit rail and an unreadable
        line are caught
    * - ``check-clock-width``
@@ -329,19 +332,20 @@ Results are from run fifteenth-pass, the layout of release 1.3.
    * - ``check-utilization``
      - (standard cells + macros) / L core on the routed layout, held to 53%
        within 0.5 points
-     - pass, 53.30%; extra and missing cells are caught
+     - pass, 53.44%; extra and missing cells are caught
    * - ``check-clock-slew``
      - slew at every clock-tree pin against the SDC's clock-path limit at the
        slow, typical and fast corners, one session for each mode and corner
-     - pass, worst 0.158 ns at slow on ``clock_drive_buffer_268/A``, 0.103 ns
-       at typical and 0.084 ns at fast on ``clock_trunk_buffer_22/A``, in all
-       three modes; a slow subtree root is caught at every corner
+     - pass, worst 0.150 ns at slow and 0.099 ns at typical on
+       ``clock_drive_buffer_268/A``, 0.074 ns at fast on
+       ``clock_branch_buffer_3/A``, in all three modes; a slow subtree root is
+       caught at every corner
    * - ``check-clock-tree``
      - at slow on the final database: mean ``clk`` register insertion at most
        2.5 ns and register spread at most 0.5 ns, no more than two balancing
        buffers (``delaybuf_*``, ``gate_delay_buffer_*``) in series on any clock
        path, and no clock net split by the ECO (``eco_clock_sibling_*``)
-     - pass, insertion 2.068 ns, spread 0.391 ns, no balancing buffer, no ECO
+     - pass, insertion 2.083 ns, spread 0.383 ns, no balancing buffer, no ECO
        sibling; it fails on release 1.1 on all four (3.117 ns, 0.922 ns,
        twelve in series, seven siblings); renamed buffers that make a chain
        and a sibling are caught
@@ -349,8 +353,20 @@ Results are from run fifteenth-pass, the layout of release 1.3.
      - frees ``scan_en``, which ``shift`` holds at 1, and times its rise and
        fall into each chain from that chain's own shift clock with 16 ns in,
        setup at slow and hold at fast on the final parasitics
-     - pass, 7,823 ``clk`` and 218 ``adc_clk`` endpoints, setup +17.535 and
-       +19.064 ns, hold +0.561 and +0.535 ns; a 39 ns budget is caught
+     - pass, 7,823 ``clk`` and 218 ``adc_clk`` endpoints, setup +17.636 and
+       +19.127 ns, hold +0.557 and +0.593 ns; a 39 ns budget is caught
+   * - ``check-antenna-gds``
+     - runs the kit's antenna deck on the final GDS, edited so that a diode or
+       a driver counts only from the metal that joins the gate's net (a layer's
+       ratio is zero once a diode is joined at that layer, and the net-wide
+       diode flag is never set); the SRAMs' own wiring and gates are in the GDS,
+       where ``check_antennas`` sees only their abstracts. It fails on any
+       marker, names the gate's worst ratio and the cell under it from the DEF,
+       and fails when the deck cannot run or its report lacks a rule. The deck's run is
+       kept for a byte-identical GDS and deck
+     - pass, 0 markers, the deck in 26 minutes at six threads; a gate under a
+       Metal1 plate whose diode only Metal2 joins is caught at a ratio of 769,
+       which the kit's own deck passes
    * - ``handoff-lef``
      - the abstract's outline, OVERLAP and obstructions on the L, the free notch,
        pins on their faces and layers, five TopMetal2 taps a rail

@@ -349,3 +349,23 @@ corners at the stage reached. Area is standard-cell area at that stage.
      - main deck 0 markers
      - 1,184,990
      - ``fifteenth_pass.rst``
+   * - sixteenth-pass
+     - 9782945 (flow), 8cd9685 (own checks)
+     - make flow-layout and make signoff, working tree; release 1.4
+     - +0.052
+     - 0.00
+     - +0.092
+     - 0
+     - main deck 0 markers; antenna check on the GDS 0 markers
+     - 1,190,705
+     - ``sixteenth_pass.rst``
+   * - release-1.3-rebuild
+     - 97f731f
+     - make flow-gds, working tree, eight threads, for the antenna check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - antenna check on the GDS: 145 markers on 29 gates
+     - see record
+     - ``sixteenth_pass.rst``

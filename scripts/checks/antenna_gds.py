@@ -183,7 +183,6 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the sizes of the DEF's masters")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=5400.0)
-    parser.add_argument("--stand", type=float, default=220.0, help="metal ratio up to which a marker is listed but stands")
     parser.add_argument("--expect-fail", help="pass only if the check fails with a line matching this")
     args = parser.parse_args()
 
@@ -214,7 +213,7 @@ def main():
         fcntl.flock(lock, fcntl.LOCK_EX)
         if key.is_file() and report.is_file() and key.read_text().strip() == digest.hexdigest():
             lines.append(f"NOTE: deck run of {time.ctime(report.stat().st_mtime)} reused, GDS and deck unchanged")
-            seconds = 0.0
+            seconds = None
         else:
             if key.exists():
                 key.unlink()
@@ -232,20 +231,16 @@ def main():
             if key not in gates or (ratio is not None and ratio > gates[key][1] + 1e-9):
                 gates[key] = (rule, ratio)
         over = 0
-        standing = 0
         for (box, _), (rule, ratio) in sorted(gates.items(), key=lambda e: -(e[1][1] or 1e9)):
             where = f"gate at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f})"
             if boxes is not None:
                 where += f" in {cell_at(boxes, box)}"
-            if ratio is not None and rule.startswith("Ant.b_") and ratio <= args.stand:
-                standing += 1
-                lines.append(f"STANDS: {rule} {ratio:.0f} against {METAL_LIMIT:.0f}, {where}")
-            else:
-                over += 1
-                shown = f"{ratio:.0f}" if ratio is not None else "over its limit"
-                limit = f" against {METAL_LIMIT if rule.startswith('Ant.b_') else VIA_LIMIT:.0f}" if ratio is not None else ""
-                lines.append(f"FAIL: {rule} {shown}{limit}, {where}")
-        summary = f"{len(markers)} markers on {len(gates)} gates in {seconds:.0f} s: {over} over, {standing} up to {args.stand:.0f}"
+            over += 1
+            shown = f"{ratio:.0f}" if ratio is not None else "over its limit"
+            limit = f" against {METAL_LIMIT if rule.startswith('Ant.b_') else VIA_LIMIT:.0f}" if ratio is not None else ""
+            lines.append(f"FAIL: {rule} {shown}{limit}, {where}")
+        deck_time = "deck run reused" if seconds is None else f"deck {seconds:.0f} s"
+        summary = f"{len(markers)} markers on {len(gates)} gates, {deck_time}"
         if over:
             lines.append(f"ANTENNA FAIL: {summary}")
         else:
