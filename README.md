@@ -56,7 +56,7 @@ gave `SIGNOFF PASS dfs_detector: 30 passed`, and every own check passed (12 of
 | 1.1 | `release-1.1` | b6bbe04 | tenth-pass, eleventh-pass | 9b496e0 |
 | 1.2 | `release-1.2` | b5e742f | fourteenth-pass | 0467535 through the first route's extraction, cc7a3d5 from the ECO on |
 | 1.3 | `release-1.3` | b7811da | fifteenth-pass | ead4ab3 |
-| 1.4 | `release-1.4` | the tagged commit | sixteenth-pass | 9782945 |
+| 1.4 | `release-1.4` | 8a95f94 | sixteenth-pass | 9782945 |
 
 A clone of `main` holds no tags unless they are fetched, so each release is
 named by its commit too. Each release stays buildable from its commit.
@@ -80,7 +80,7 @@ is part of every layout.
 | mutant 10, the lost reset of `u_floor.delta_valid_q` | changes no port outside scan mode; set aside by rule in the release run, a survivor in some earlier runs | verification notes |
 | mutant 11, `u_band.sample_read` stuck at 1 | the tags then run out in cycles instead of reads; the locked bench does not catch it and `floor_reset_tb` does, so at a release, where extra benches do not count, 29 of 30 are caught by the design's own bench (the bar is 26) | sixteenth-pass |
 | mutant 99, an extra write of `fft8`'s work entry 4 | no port can show it: a one-off equivalence proof of `fft8` passed, and the command proved it equivalent in the release runs of 1.2, 1.3 and 1.4, but its proof did not finish in its minute in an earlier run, which counted a survivor | verification notes |
-| checks not run on release 1.4 | density of the kit's DRC deck, the kit's extra DRC rules (not finished at the release commit), and a clean build of the release commit (its flow inputs are 9782945's) | sixteenth-pass |
+| checks not run on release 1.4 | density of the kit's DRC deck, and a clean build of the release commit (its flow inputs are 9782945's) | sixteenth-pass |
 | what `tx_pause_tb` cannot catch | one kind of pause only, a FIFO that never fills, and a tag count several reads short of 25 or one frame short, since the filter's outer taps pass too little of the last own samples; the model's mask check holds the rule | verification notes |
 | tags at 125 MHz | the 25 tagged reads reach up to 7 cycles past the reset `GUARD` at `TAPS` 6 and can blank one frame with no own sample; `58 + 25 x TAPS` avoids it | design review T1 |
 | macro clock lead of bank 0 | 0.80 ns at slow in the final report's two decimals (0.81 ns on release 1.3), at the top of the 0.5 to 0.8 ns that the clock tree aims at; every macro path meets setup and hold | sixteenth-pass |
@@ -139,7 +139,7 @@ command unless the row names an own check.
 | power at the peak workload at most 54 mW, clock at most 15 mW | 46.6 mW, 10.5 mW of it clock (goals pass) |
 | routing, antennas, placement, grid, macros, LVS | all pass; router violations 0, antenna violations 0 |
 | antenna ratio on the GDS with the SRAMs' own wiring and gates | 0 markers, every diode counted only from the metal that joins it (own check) |
-| DRC (kit deck, no waiver) | main deck (590 rules) 0 markers; the extra rules (`make drc-extra`) had not finished at the release commit; density not run |
+| DRC (kit deck, no waiver) | main deck (590 rules) 0 markers; with the extra rules (862 rules, `make drc-extra`, finished after the release commit) 0 markers; density not run |
 | utilization 53% of the routed L (held to 52.5 to 53.5%) | 53.44% (cells 1,190,705 um2, macros 1,009,153 um2, L core 4,116,774 um2), own check |
 | signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check of layers passes |
 | static IR drop 1.6% per rail at the peak workload | 0.251%, 3.01 mV worst (VDD at (2634.0, 449.3), VSS 2.94 mV) |
